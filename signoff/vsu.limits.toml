@@ -77,3 +77,9 @@ load_ff = 10
 figure = "lane_efficiency"
 value = "bench_results_per_cycle / bench_lanes"
 min = 0.9
+
+# outline fixed at RTL freeze: 46% starting utilization on the 4:1 shape
+[[goal]]
+figure = "die_area_um2"
+min = 54000
+max = 54500
