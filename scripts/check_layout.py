@@ -15,6 +15,8 @@ TOP_SIGNAL_LAYER = 7
 CORE_CHAINS = 15
 CHAIN_SPREAD = 3
 UTILIZATION = (44.0, 49.0)
+OUTLINE = (462.24, 117.72)
+CORE_SHAPE = (3.9, 4.1)
 
 
 def unescape(name):
@@ -158,11 +160,12 @@ def macro_box(design, lef, name):
 
 
 def check_utilization(check, design, lef, floorplan, padded):
-    setting = re.search(r"set utilization ([\d.]+)", open(floorplan).read())
+    width = (design.die[2] - design.die[0]) / design.units
+    height = (design.die[3] - design.die[1]) / design.units
     check.report(
-        "utilization set",
-        setting is not None and abs(float(setting.group(1)) - 0.46) < 1e-6,
-        "starting utilization %s in %s" % (setting.group(1), floorplan) if setting else "no utilization setting in %s" % floorplan,
+        "outline",
+        abs(width - OUTLINE[0]) < 1e-3 and abs(height - OUTLINE[1]) < 1e-3,
+        "die %.3f x %.3f um (frozen %.2f x %.2f um)" % ((width, height) + OUTLINE),
     )
     core = (
         min(r[0] for r in design.rows),
@@ -176,6 +179,12 @@ def check_utilization(check, design, lef, floorplan, padded):
             row_height = lef.sizes[component["master"]][1]
             break
     core_area = (core[2] - core[0]) / design.units * ((core[3] - core[1]) / design.units + (row_height or 0.27))
+    shape = (core[2] - core[0]) / ((core[3] - core[1]) + round((row_height or 0.27) * design.units))
+    check.report(
+        "core shape",
+        CORE_SHAPE[0] <= shape <= CORE_SHAPE[1],
+        "core %.2f times as wide as high (plan 4:1, accepted %.1f to %.1f)" % ((shape,) + CORE_SHAPE),
+    )
     site = design.rows[0][3] / design.units
     used = 0.0
     for component in design.components.values():

@@ -35,32 +35,24 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double($width) * [$master getHeight]}]
 }
 
-# core at 46 percent, four times as wide as high
-set utilization 0.46
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / 4.0)}]
-set sites [expr {round(4.0 * $core_height / $site_width)}]
-set rows [expr {round($core_height / $row_height)}]
-puts [format "floorplan: cells %.0f um2 with scan and padding, macros %.0f um2, core %.1f x %.1f um" \
-  [expr {$cell_area / [dbu 1] / [dbu 1]}] [expr {$macro_area / [dbu 1] / [dbu 1]}] \
-  [um [expr {$sites * $site_width}]] [um [expr {$rows * $row_height}]]]
-
-# the macros hang from the north edge of the core, so pick the row count
-# nearest the target that puts their M4 pins on the M4 tracks
+# the outline is frozen: 46 percent starting utilization on a 4:1 core gave
+# 8520 sites by 428 rows at RTL freeze, and later cells must not move the die
+set sites 8520
+set rows 428
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+puts [format "floorplan: cells %.0f um2 with scan and padding, macros %.0f um2, core %.2f x %.2f um, %.1f%% used" \
+  [expr {$cell_area / [dbu 1] / [dbu 1]}] [expr {$macro_area / [dbu 1] / [dbu 1]}] \
+  [um [expr {$sites * $site_width}]] [um [expr {$rows * $row_height}]] \
+  [expr {100.0 * ($cell_area + $macro_area) / (double($sites) * $site_width * $rows * $row_height)}]]
+
+# the macros hang from the north edge of the core, so their M4 pins must land on the M4 tracks
 set m4_pitch [[$tech findLayer M4] getPitch]
-for {set step 0} {$step < 16} {incr step} {
-  set candidate [expr {$rows + (($step % 2) ? -($step + 1) / 2 : $step / 2)}]
-  set aligned 1
-  foreach height [lsort -unique $macro_heights] {
-    if {($margin_y + $candidate * $row_height - $height) % $m4_pitch != 0} {
-      set aligned 0
-    }
+foreach height [lsort -unique $macro_heights] {
+  if {($margin_y + $rows * $row_height - $height) % $m4_pitch != 0} {
+    error "macro pins of height [um $height] um miss the M4 tracks with $rows rows"
   }
-  if {$aligned} break
 }
-set rows $candidate
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site [$site getName] \
