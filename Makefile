@@ -34,6 +34,17 @@ RTL_INCLUDE := rtl
 ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
+
+# a trial at another lane count builds from a copy of the package with LANES
+# changed, in place of rtl/vsu_pkg.sv
+ifdef LANES
+ifneq ($(filter-out 2 4,$(LANES)),)
+$(error LANES takes 2 or 4)
+endif
+LANES_PACKAGE := $(BUILD)/$(TOP)/lanes/vsu_pkg.sv
+RTL_FILES := $(patsubst rtl/vsu_pkg.sv,$(LANES_PACKAGE),$(RTL_FILES))
+endif
+
 SDC_FUNC := constraints/vsu_func.sdc
 SDC_SHIFT := constraints/vsu_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -70,6 +81,16 @@ $(KIT_OUTPUTS) &: $(KIT_DIR)/inputs.md5
 	python3 flow/kit/make_kit.py --platform $(PLATFORM_DIR) --out $(KIT_DIR)
 
 kit: $(KIT_OUTPUTS)
+
+ifdef LANES
+$(LANES_PACKAGE): FORCE
+	@mkdir -p $(@D)
+	@sed -E 's/^( *localparam int LANES = )[0-9]+;/\1$(LANES);/' rtl/vsu_pkg.sv > $@.next
+	@grep -q '^ *localparam int LANES = $(LANES);' $@.next || { echo "rtl/vsu_pkg.sv sets no LANES"; exit 1; }
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "$@: LANES = $(LANES)"; fi
+
+$(SYNTH_DIR)/inputs.md5: $(LANES_PACKAGE)
+endif
 
 synth: $(SYNTH_NETLIST)
 

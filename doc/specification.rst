@@ -9,9 +9,10 @@ level, ``vsu``, with top module ``vsu``. It is implemented on ASAP7 at 1.0 GHz
 and signed off at SS (0.63 V, 100 C) with 5% OCV, with hold also checked at FF
 (0.77 V, 0 C).
 
-At about 50,000 placed cells and 19 macros the unit fits one flat placement and
-sign-off run. A hardened lane would only add boundary budgets on a 1 ns clock,
-so there are no partitions and flat timing is the sign-off timing.
+The unit was planned at about 50,000 placed cells with 19 macros, and at the
+larger count measured (see Area and outline) it still fits one flat placement
+and sign-off run. A hardened lane would only add boundary budgets on a 1 ns
+clock, so there are no partitions and flat timing is the sign-off timing.
 
 What is seen at the ports and registers is specified in the Gila-VSU interface
 specification. This document gives the micro-architecture, the floorplan and
@@ -26,33 +27,39 @@ workload must reach 0.9 x ``LANES``.
 
 The value was set after trial synthesis and placement of the whole unit with
 scan flops, to the one whose placed cell count lies nearest the planned 50,000.
+Both rows come from the complete units of the frozen RTL, synthesized alike and
+placed with setup repair after global placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - ``LANES``
+     - Run
      - Cells after synthesis
      - Flops
      - Cells as placed
      - Worst setup slack placed
    * - 4
-     - 77,987
-     - 17,589
-     - 84,883
-     - -40.6 ps
+     - place-lanes4-b
+     - 78,789
+     - 17,801
+     - 85,766
+     - +40.4 ps
    * - 2
-     - 66,772
-     - 16,423
-     - 72,589
-     - -0.4 ps
+     - route-lanes2-c
+     - 66,278
+     - 16,450
+     - 72,495
+     - +38.5 ps
 
 The unit is built with 2 lanes, so its peak is 2 results per cycle and the
-workload must sustain 1.8. A lane costs about 5,800 cells, and most of the
-unit's area lies in the buffers, ports and queues that do not scale with the
-lanes. The 4-lane figures come from an earlier netlist whose read ports and
-planner were not complete, and the 2-lane figures from the complete units, so the
-difference is an estimate of the lanes' share.
+workload must sustain 1.8. A lane costs about 6,300 cells after synthesis and
+6,600 as placed, of which about 5,100 lie in the lane itself and the rest in
+the stream buffers' windows and rotators, the control bit vector path and the
+top level. Most of the unit lies in the read ports, buffers and queues that do
+not scale with the lanes (see Area and outline). The 4-lane unit also places
+in the frozen outline of the 2-lane one, at 49.3% starting utilization.
 
 An element group is the set of elements that issue together, and every group
 writes exactly one write buffer location in one cycle. With 4 lanes a group is
@@ -406,6 +413,43 @@ stages, window registers, mask staging register, descriptor queue entries,
 write gather registers and the shadow copies. A lane stage is enabled by the
 valid bit of the group in it, so an idle unit holds its datapath clocks off.
 
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins hang on the ``core_clk`` rib above them through one buffer
+under each macro, and not on the local trees that clock the registers, so they
+are clocked ahead of the registers by up to the delay of a local tree. The lead
+of an SRAM clock pin is the mean latency of the register clock pins less the
+latency of that pin, both at SS with the late derate. It must lie within
+15 +/- 35 ps on each of the 21 SRAM clock pins (one on each fakeram, a read and
+a write clock on each write buffer SRAM), so no SRAM is clocked more than 50 ps
+before or 20 ps after the mean register. The lead differs from rib to rib with
+the depth of the local tree under each rib. In route-lanes2-c it is 14.8 ps on
+average and ranges from -8.8 to +43.6 ps.
+
+The lead moves time between the two kinds of SRAM path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Path
+     - Setup
+     - Hold
+   * - SRAM read data to register
+     - gains the lead
+     - loses the lead, against a clock to output delay of 218 ps
+   * - register to SRAM address, data and enable inputs
+     - loses the lead, on top of the SRAM's 50 ps setup time
+     - gains the lead, against the SRAM's 50 ps hold time
+
+The gain in hold on the 1,514 SRAM input pins is the reason for the lead, since
+hold cells would otherwise have to cover it at every corner. The upper bound
+keeps the setup lost on the input paths within one SRAM setup time. The lower
+bound lets an SRAM on a late rib fall behind the register mean by no more than
+the registers' own spread about it (up to 18 ps in route-lanes2-c), because an
+SRAM clocked after its registers costs both kinds of path.
+
 Scan
 ~~~~
 
@@ -463,42 +507,123 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+The plan sized the core from about 50,000 standard cells as placed at about
+0.13 um2 each. The unit as built holds more cells, so the measured figures
+replace that estimate, and the planned ones stand beside them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 34 33 33
 
    * - Item
-     - Area
+     - Planned
+     - Measured, route-lanes2-c at placement
    * - stream buffers, 16 x ``fakeram_256x64``
      - 16 x 16.72 x 42 = 11,235.8 um2
+     - 11,235.8 um2
    * - control bit vector, ``fakeram7_256x32``
      - 8.36 x 42 = 351.1 um2
+     - 351.1 um2
    * - write buffer, 2 x ``fakeregfile_128x64``
      - 2 x 8.36 x 33.6 = 561.8 um2
+     - 561.8 um2
    * - macros
      - 12,148.8 um2
-   * - standard cells, about 50,000 as placed at about 0.13 um2 each
-     - about 6,500 um2
+     - 12,148.8 um2
+   * - standard cells
+     - about 50,000, about 6,500 um2
+     - 72,495, 11,398.9 um2
+   * - tap and end cap cells
+     - not counted
+     - 3,364, 98.1 um2
    * - cells and macros
      - 18,648.8 um2
+     - 23,645.8 um2
 
-At 46% starting utilization of cells and macros over the core, the core needs
-18,648.8 / 0.46 = 40,541 um2. A 4:1 outline of that area is
-sqrt(40,541 / 4) = 100.7 um high and 402.7 um long. Rounded up to whole rows and
-sites (0.27 um rows, 0.054 um sites) it is 375 rows by 7,500 sites, a core of
-405 x 101.25 um (41,006 um2) at 45.5%.
+The plan put 46% starting utilization on a 4:1 core, 18,648.8 / 0.46 =
+40,541 um2, which is 405 x 101.25 um in whole rows and sites (0.27 um rows,
+0.054 um sites). The outline that was frozen at RTL freeze comes from the same
+rule applied to the scan-mapped 2-lane netlist. Its core is 8,520 sites by 428
+rows, 460.08 x 115.56 um (53,167 um2), inside a die of 462.24 x 117.72 um
+(54,415 um2). The netlist there holds 12,191 um2 of cells with scan flops and
+padding, which with the macros fill 45.8% of the core. Scan flops are 5 sites
+(0.073 um2) wider than plain ones, which adds 1,199 um2 over the 16,450 flops,
+and every listed master is padded by a site on each side. As placed, cells,
+taps and macros cover 44.5% of the core without padding. The measured cells
+average 0.157 um2, against 0.13 um2 in the plan.
 
-Scan and padding add about 0.1 um2 per flop. A scan flop (SDFHx1, 25 sites) is
-5 sites wider than a plain one (DFFHQNx1, 20 sites), 0.073 um2, and its padding
-adds two more sites, 0.029 um2. The unit has about 10,000 flops, which adds
-about 1,020 um2 and takes utilization to about 48%. Tree, hold and repair
-buffers add further cells after synthesis, and the 50,000 cells are counted as
-placed. The final outline is therefore set from the scan-mapped netlist plus
-the growth measured from synthesis to placement, and the figures above are the
-estimate it replaces. With 2 lanes the scan-mapped netlist holds 12,223 um2 of
-cells with scan flops and padding, and the floorplan script sizes the core to
-460.1 x 115.6 um (53,167 um2) inside a die of 462.2 x 117.7 um (54,415 um2),
-46% with the macros.
+Synthesis gives 66,278 cells (route-lanes2-c), and placement adds 6,217, nearly
+all of them inverters and buffers of the timing repairs. The clock tree, hold
+repair and routing bring the final layout of the same run to 78,988 cells. The
+synthesized cells lie in the units as follows (run units-lanes2, which groups
+the same cells by the module they came from):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share of cells
+   * - read ports (2)
+     - 12,223
+     - 4,080
+     - 18.4%
+   * - stream buffers (2)
+     - 12,642
+     - 3,308
+     - 19.1%
+   * - lanes (2)
+     - 10,197
+     - 1,140
+     - 15.4%
+   * - sequencer
+     - 6,418
+     - 1,570
+     - 9.7%
+   * - descriptor queue
+     - 4,321
+     - 1,301
+     - 6.5%
+   * - control bit vector streamer, buffer and pipe
+     - 3,879
+     - 1,213
+     - 5.9%
+   * - read streamers (2)
+     - 3,768
+     - 1,104
+     - 5.7%
+   * - write planner
+     - 3,734
+     - 1,384
+     - 5.6%
+   * - write buffer and gather
+     - 2,471
+     - 788
+     - 3.7%
+   * - completion
+     - 1,825
+     - 257
+     - 2.8%
+   * - AHB-Lite registers, crossings and synchronizers
+     - 801
+     - 305
+     - 1.2%
+   * - top level
+     - 3,999
+     - 0
+     - 6.0%
+   * - total
+     - 66,278
+     - 16,450
+     - 100%
+
+The read ports and stream buffers alone take over a third of the cells, in
+the R holding registers, skid buffers and address FIFOs of the ports and in the
+window, operand, poison and holding registers of the buffers. The lanes take
+15%, so the count is set by the memory side of the unit far more than by
+``LANES``.
 
 Placement
 ~~~~~~~~~
@@ -584,8 +709,10 @@ so every trunk net from the root to the last buffer level is on M6 and M7 apart
 from pin access. SRAM clock pins join the register tree. The fakeram inputs
 need about 50 ps of hold at every corner, which the tree must respect at the
 SRAM pins or hold cells must cover. Targets at SS are 350 ps insertion and
-80 ps skew. ``fabric_clk`` serves only the west end with a small tree of its
-own.
+80 ps skew over the register clock pins, gated or not, and the SRAM clock lead
+given in SRAM clocks. The clock gates themselves hang higher in the tree on
+purpose and are not sinks. ``fabric_clk`` serves only the west end with a small
+tree of its own.
 
 The M6 and M7 width table allows 32 nm, or 160 nm and more. A 160 nm wire with
 its spacing needs 304 nm, more than the 224 nm between reserved tracks, so

@@ -35,6 +35,28 @@ the sign-off of the last layout is recorded in `Sign-off <signoff.rst>`_.
      - 25,264
      - 84,883
      - `Lane count <lane_count.rst>`_
+   * - place-lanes4-b
+     - working tree after 4e7adf2, ``LANES`` = 4 through a copy of the package
+     - placement
+     - +40.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,398
+     - 85,766
+     - `Lane count <lane_count.rst>`_
+   * - place-lanes4-c
+     - as place-lanes4-b, with the floorplan script of 4ca9c5a (outline from the netlist)
+     - placement
+     - +32.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,394
+     - 85,700
+     - `Lane count <lane_count.rst>`_
    * - place-lanes2-a
      - c06a99b
      - placement

@@ -5,8 +5,9 @@ KIT_DIR ?= build/kit
 NETLIST ?= $(or $(SYNTH_NETLIST),build/vsu/synth/vsu.v)
 FUNC_SDC ?= $(or $(SDC_FUNC),constraints/vsu_func.sdc)
 THREADS ?= 8
+BUILD ?= build
 
-VSU_LAYOUT = build/vsu
+VSU_LAYOUT = $(BUILD)/vsu
 LAYOUT_SCRIPTS = flow/lib/flow.tcl flow/vsu/setup.tcl
 LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(VSU_LAYOUT) KIT_DIR=$(abspath $(KIT_DIR)) \
   PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(NETLIST)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
