@@ -24,6 +24,21 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt &: $(SYNTH_DIR)/inputs.md5
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/counts.txt
 
+# cells by unit, from a second run that keeps every module but optimizes across
+# them, which gives the flat run's cells with the path of their module
+UNITS_DIR := $(BUILD)/$(TOP)/units
+
+.PHONY: unit-counts
+unit-counts: $(UNITS_DIR)/unit_counts.txt
+
+$(UNITS_DIR)/unit_counts.txt: tools/unit_counts.tcl $(SYNTH_DIR)/inputs.md5
+	mkdir -p $(UNITS_DIR)
+	DESIGN_TOP=$(TOP) UNITS_DIR=$(UNITS_DIR) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=$(SDC_FUNC) \
+	RTL_INCLUDE=$(RTL_INCLUDE) RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH_TOOL) tools/unit_counts.tcl > $(UNITS_DIR)/units.log 2>&1 || { tail -n 30 $(UNITS_DIR)/units.log; exit 1; }
+	cat $@
+
 # equivalence of the flow's last netlist with the RTL, in functional mode
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(BUILD)/$(TOP)/eqcheck
