@@ -8,12 +8,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # pdngen trims each M8 strap to the outermost M9 straps of its net, so the M9
-# pairs stand close and span the core, or the end macros lose their supply
+# pairs stand close and span the core, or the end macros lose their supply.
+# M8 has as much resistance a square as M9 here, and most of the drop came
+# from M8 carrying each macro's current sideways from M9 pairs 40 um apart,
+# so the pairs stand about 20 um apart
 set core_width [um [[$block getCoreArea] dx]]
 set m9_width 1.6
 set m9_spacing 1.0
 set m9_offset 1.0
-set m9_pairs [expr {round($core_width / 40.0)}]
+set m9_pairs [expr {round($core_width / 20.0)}]
 set m9_pitch [expr {floor(($core_width - 2 * $m9_offset - 2 * $m9_width - $m9_spacing) / ($m9_pairs - 1) / 0.08) * 0.08}]
 
 # rails, M5 collectors, M8 and M9 straps; the M9 straps are the block's supply pins
