@@ -25,13 +25,13 @@ $(VSU_LAYOUT)/4_cts.def: flow/vsu/clock.tcl $(BACKEND_SCRIPTS) $(KIT_DIR)/clock_
 	test -s $@
 
 # global route, repair, detailed route
-$(VSU_LAYOUT)/5_route.def: flow/vsu/route.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
+$(VSU_LAYOUT)/5_route.def: flow/vsu/route.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/5_route.log
 	test -s $@
 
 # repair rounds on the extracted routes
-$(VSU_LAYOUT)/6_eco.def: flow/vsu/eco.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
+$(VSU_LAYOUT)/6_eco.def: flow/vsu/eco.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/6_eco.log
 	test -s $@

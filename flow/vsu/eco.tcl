@@ -3,6 +3,7 @@ set design_input $::env(BUILD_DIR)/5_route.def
 source $::env(FLOW_DIR)/vsu/setup.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/vsu/scenes.tcl
+source $::env(FLOW_DIR)/vsu/trunks.tcl
 set_routing_layers -signal M2-M5 -clock M6-M7
 set block [ord::get_db_block]
 
@@ -63,10 +64,15 @@ proc eco_round {round} {
     }
     incr touched
   }
+
+  # trunks whose pins stay as they were keep their wires
+  set held [lmap net [trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
+  hold_nets $held
   global_route -end_incremental
-  puts "eco: round $round, [llength $misses] hold cells by hand, $touched nets rerouted"
+  puts "eco: round $round, [llength $misses] hold cells by hand, $touched nets rerouted, [llength $held] trunks held"
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -verbose 1
+  release_nets $held
   extract_routes 6_eco_$round
   report_scenes
   return $touched

@@ -28,8 +28,22 @@ estimate_parasitics -global_routing
 report_scenes
 write_stage 5_1_grt
 
-# detailed route; the router's own antenna pass cures what check_antennas finds
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(BUILD_DIR)/5_route_drc.rpt -verbose 1
+# the trunks route first; the router otherwise took M4 and M5 for trunk wiring
+# beside pins where the trunk rule's spacing found no M6 or M7 track
+source $::env(FLOW_DIR)/vsu/trunks.tcl
+set trunks [route_trunks [dbu 0.35] $::env(BUILD_DIR)/5_2_trunks]
+write_stage 5_2_trunks
+
+# the other nets route around the held trunks; a further call goes on from
+# the wires of the one before while violations are left
+hold_nets $trunks
+global_route -congestion_report_file $::env(BUILD_DIR)/5_3_congestion.rpt
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt -verbose 1
+  set violations [violation_count $::env(BUILD_DIR)/5_route_drc.rpt]
+  puts "route: call $call, $violations violations"
+  if {$violations == 0} break
+}
+release_nets $trunks
 check_antennas -report_file $::env(BUILD_DIR)/5_route_antenna.rpt
 write_stage 5_route
