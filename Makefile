@@ -128,9 +128,10 @@ test: model-selftest units
 
 # the whole chain to GDS and the views, then the sign-off command and the
 # project's own checks; both run, and either one's failure fails the target
-signoff: kit synth final views
-	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/$(TOP)/6_final.v
+signoff: kit synth final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/$(TOP)/6_final.v || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
 	$(MAKE) own-checks FINAL_DEF=$(BUILD)/$(TOP)/6_final.def || status=1; \
 	exit $$status

@@ -1,29 +1,345 @@
 Gila-VSU integration
 ====================
 
+.. |run| replace:: route-lanes2-c
+.. |commit| replace:: b28cff4
+
 The die carries sixteen Gila-VSU blocks, one beside each vector core. Each is
 a 4:1 strip with the memory fabric to its south and its vector core to its
 north, and it is delivered as a hard macro with its own clock tree and power
 grid. The ports and registers are specified in the Gila-VSU interface
-specification.
+specification, and this document gives what the chip must meet and what it may
+rely on where it places, powers, clocks, resets and tests the block.
 
-Clocks
-------
+Figures come from the routed layout of run |run| (commit |commit|) and from the
+views that ``make views`` writes from it. Figures of the sign-off command are
+from its whole run on the same layout, recorded in the run record Sign-off of
+|run|.
+
+Outline and placement
+---------------------
+
+The outline is fixed. Every copy is the same block, with one GDS, one LEF and
+one set of timing models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die (LEF ``SIZE``, GDS outline on layer 235/0)
+     - 462.24 x 117.72 um, 54,414.9 um2
+   * - core, inset 1.08 um on every side
+     - 460.08 x 115.56 um
+   * - sixteen copies
+     - 0.871 mm2
+   * - orientations
+     - N, and FN (mirrored about the vertical axis)
+   * - placement grid
+     - origin on a multiple of 64 nm in x and y, so that the block's M6 and
+       M7 tracks, 16 nm + 64 nm k from its origin as on the platform, fall on
+       the chip's
+   * - abutment
+     - east edge only
+
+N and FN keep the AXI4 pins on the south edge and the descriptor pins on the
+north edge, which the floorplan needs. FN puts the AHB-Lite, clock, reset and
+scan pins on the east edge. S, FS and the rotations are not allowed, because
+they turn the pin edges away from the fabric and the vector core. Mirrored
+about the horizontal axis, the block's M6 tracks would also fall 8 nm off the
+platform's track grid.
+
+The south, north and west edges carry pins, which the chip's wires reach from
+outside the outline, so nothing may abut them. The east edge has no pin. Two
+copies may abut east edge to east edge as an N and an FN pair, and a copy may
+abut any other cell or block at its east edge whose own shapes keep the
+spacing rules across the outline. The block's nearest shapes to the east edge
+lie 1.05 um inside it (M2, M4 and M5 obstructions), the core ends at 1.08 um,
+and the M8 and M9 straps end 3.56 um inside.
+
+The memory fabric's ports should be placed below the south pins of the manager
+they connect to, and the vector core's descriptor ports above the north centre,
+so that no bus runs along the block.
+
+Pins
+----
+
+Signal pins are rectangles that reach 0.2 um into the block from its edge, on
+the layers below. Positions are pin centres from the block origin in the N
+orientation. South pins alternate between M3 and M5 along each bus, and west
+pins between M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 22 10 16
+
+   * - Edge
+     - Ports
+     - Position (um)
+     - Pins
+     - Layers
+   * - south
+     - read manager 0 (``axi_rd0_*``)
+     - x 29.42 to 218.65
+     - 344
+     - M3, M5
+   * - south
+     - write manager (``axi_wr_*``)
+     - x 219.00 to 270.78
+     - 378
+     - M3, M5
+   * - south
+     - read manager 1 (``axi_rd1_*``)
+     - x 271.12 to 460.38
+     - 344
+     - M3, M5
+   * - north
+     - descriptor (``desc_*``)
+     - x 221.05 to 267.90
+     - 258
+     - M5
+   * - north
+     - completion (``cpl_*``)
+     - x 268.09 to 268.81
+     - 5
+     - M5
+   * - west
+     - AHB-Lite (``ahb_*``)
+     - y 1.36 to 54.59
+     - 93
+     - M4, M6
+   * - west
+     - ``fabric_clk``, ``fabric_rst_n``, ``core_clk``, ``core_rst_n``
+     - y 57.37, 58.38, 59.34, 60.35
+     - 4
+     - M4
+   * - west
+     - ``scan_en``, ``test_mode``
+     - y 63.66, 65.94
+     - 2
+     - M4, M6
+   * - west
+     - ``scan_in``
+     - y 66.83 to 90.51
+     - 16
+     - M4, M6
+   * - west
+     - ``scan_out``
+     - y 92.12 to 115.86
+     - 16
+     - M4, M6
+   * - east
+     - none
+     -
+     - 0
+     -
+
+The edges carry 1,066 pins on the south (533 on M3, 533 on M5), 263 on the
+north (all M5) and 131 on the west (68 on M4, 63 on M6). Pin widths are 18 nm
+on M3, 24 nm on M4 and M5 and 32 nm on M6. The west pins on M6 lie between
+reserved tracks.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, and its supply pins are its M9 straps.
+They run the full height of the block, so a chip strap on M9 at the same x
+continues through the north and south edges, and the chip may also reach them
+from above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Net
+     - Straps
+     - Width
+     - Left edges (um)
+   * - VSS
+     - 12
+     - 1.60 um
+     - 1.28 + 41.2 k, k = 0 to 11 (1.28 to 454.48)
+   * - VDD
+     - 12
+     - 1.60 um
+     - 3.88 + 41.2 k, k = 0 to 11 (3.88 to 457.08)
+
+The chip's grid must connect to every strap of both nets. Inside the block,
+horizontal M8 straps 1.6 um wide, one every 10 um and alternating between the
+nets, join the M9 straps, and the LEF shows them as obstructions.
+
+The static IR drop of the block, from its M9 pins to the cells and SRAMs, may
+use 2.5% of the supply on each rail at the workload's power. The sign-off
+command computes it at the typical corner, where that is 17.5 mV of 0.70 V.
+The chip delivers the supply at the M9 pins, and the drop of its own grid down
+to those pins is the chip's, counted by the chip on top of the block's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Run |run|
+   * - workload power at TT (estimate, see below)
+     - 123.5 mW, 176 mA per rail at 0.70 V, about 15 mA per strap
+   * - block's static IR drop, VDD and VSS
+     - 3.07% (21.5 mV) at the write buffer regfile, over the block's 2.5%
+   * - leakage at SS, TT and FF
+     - 2.875, 2.506 and 2.486 mW, of which the SRAMs give 2.45 mW
+
+Routing over the block
+----------------------
+
+Chip routing may cross the block only on the reserved tracks: one M6 track and
+one M7 track in four, kept free of every block shape (wires, vias, pins and
+the power grid). Everything else from M1 to M9 is obstructed in the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 40 12 20
+
+   * - Layer
+     - Direction
+     - Track centres (um from the block origin)
+     - Tracks
+     - Width, clearance
+   * - M6
+     - horizontal
+     - y = 1.104 + 0.256 k, up to 117.584
+     - 456
+     - 32 nm, 48 nm
+   * - M7
+     - vertical
+     - x = 1.104 + 0.256 k, up to 462.160
+     - 1,802
+     - 32 nm, 48 nm
+
+Each reserved track is open in the LEF over the whole block, with no
+obstruction or pin within 48 nm (half the width and the spacing) of its
+centre, so a chip wire must lie exactly on the centre at the minimum width of
+32 nm. The next width that the M6 and M7 rules allow, 160 nm, does not fit.
+The centres fall on the 64 nm M6 and M7 track grid of the platform, which is
+why the block's origin goes on a multiple of 64 nm. In the FN orientation the
+M7 centres land on the same chip tracks as in N, because the block width less
+twice 1.104 um is a whole number of 0.256 um periods.
+
+The block's grid keeps clear of the reserved tracks: its rails reach M8
+through M5 collectors, and its M5 to M8 vias stand only on free M6 and M7
+tracks. The rule report of the views counts block shapes on reserved tracks,
+and it reads 0 for run |run|.
+
+Clocks and port timing
+----------------------
 
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
-other, and every path between them inside the block is synchronized. Both run
-at 100 MHz in scan shift.
+other, and every path between them inside the block is synchronized. The chip
+must declare them asynchronous too. Both run at 100 MHz in scan shift.
 
-The port budgets (450 ps AXI4, 400 ps descriptor and completion, 1.25 ns
-AHB-Lite, outside the block) count from the mean clock arrival at the block's
-port registers. That arrival is about 350 ps after ``core_clk`` reaches the
-block's pin, the insertion delay of the block's tree. The integration must
-deliver the clock to the ``core_clk`` pin early by that latency at each corner,
-so that the port registers see the clock when the neighbouring logic does, and
-must check it in top-level timing. The Liberty model carries the insertion
-delay in its arcs, so top-level timing with it shows any mismatch.
-``fabric_clk`` has a small tree at the west end, and its latency, given in the
-Liberty model, is matched the same way.
+Port budgets count from the mean clock arrival at the block's registers, which
+is the block's own timing convention. That arrival is the insertion delay of
+the block's tree, so the chip must deliver the clock to the ``core_clk`` pin
+early by that latency at each corner, to make the block's port registers see
+the clock when the neighbours' port registers do. The timing models carry the
+latency in their arcs, so top-level timing with them shows any mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Corner
+     - Clock
+     - Mean arrival at the registers (ps)
+     - Port registers, earliest to latest (ps)
+   * - SS
+     - ``core_clk``
+     - 271.4
+     - 256.0 to 288.1 (1,716 registers)
+   * - TT
+     - ``core_clk``
+     - 222.3
+     - 212.0 to 234.4
+   * - FF
+     - ``core_clk``
+     - 197.5
+     - 190.3 to 207.2
+   * - SS
+     - ``fabric_clk``
+     - 69.5
+     - 67.3 to 70.1 (155 registers)
+   * - TT
+     - ``fabric_clk``
+     - 55.6
+     - 53.5 to 56.4
+   * - FF
+     - ``fabric_clk``
+     - 48.7
+     - 46.7 to 49.7
+
+The arrivals are taken midway between early and late with the block's 5%
+derates, from the pin with no driver, on the parasitics of the views. The
+sign-off command reads the ``core_clk`` mean at 290.0 ps at SS, because its
+own extraction gives the wires about 6% more capacitance (8.7 ps of the
+difference) and its constraints put a BUFx4 driver on the clock pin (the other
+9.9 ps).
+
+A neighbour's port registers must be clocked within 30 ps of the block's mean
+arrival at every corner. That is the window to which the block's own port
+registers are held, and they lie at most 16.7 ps from the mean on run |run|. An offset inside
+the window is taken from the outside budget on one side and added on the
+other, and top-level timing with the models checks the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 15 15 20
+
+   * - Ports
+     - Clock
+     - Outside, max
+     - Outside, min
+     - Inside
+   * - AXI4 (``axi_*``)
+     - ``core_clk``
+     - 450 ps
+     - 0
+     - 520 ps
+   * - descriptor and completion
+     - ``core_clk``
+     - 400 ps
+     - 0
+     - 570 ps
+   * - AHB-Lite (``ahb_*``)
+     - ``fabric_clk``
+     - 1,250 ps
+     - 0
+     - 1,175 ps
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - 800 ps
+     - 0
+     - see below
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - own chain's
+     - 40% of the period
+     - 0
+     -
+   * - ``core_rst_n``
+     - none
+     - 1 ns from the pin, no hold check
+     -
+     -
+
+``fabric_rst_n`` has a tighter input budget than the other AHB-Lite inputs
+because it forces ``ahb_hreadyout`` to 1 and ``ahb_hresp`` to 0 through one
+gate. That path goes from an input straight to an output, so it must fit
+2,500 - 75 - 800 - 1,250 = 375 ps inside the block. The SS model gives it
+about 115 ps into a 10 fF load, before the 5% derate. It also reaches the reset synchronizer that carries the fabric
+reset into the core domain, which the models show as checks against
+``core_clk`` and which the asynchronous clocks remove at the top.
+
+``core_rst_n`` is asserted asynchronously. It reaches the reset synchronizer
+and the gates that drop the handshake outputs at once, so it is bounded to one
+core period without clock latency and has no hold check.
 
 Resets
 ------
@@ -45,95 +361,216 @@ Resets
      - the AHB-Lite interconnect's port to this unit, as the system's HRESETn
 
 Both resets follow AMBA: asserted asynchronously, released synchronously to
-their own clock, and held for at least four ``fabric_clk`` cycles with both
-clocks running. ``core_rst_n`` is the ARESETn of this unit's four AXI4
-interfaces, so the fabric's interfaces to the unit must be reset with it. They
-drop the unit's outstanding transactions, and every beat of a write in flight
-may or may not land. The other units on the fabric are not affected.
-Software normally clears CTRL.ENABLE and waits for STATUS.IDLE before it
-asserts a core reset. Either reset can be applied alone while the other domain
-runs.
+their own clock, and held for at least four ``fabric_clk`` cycles (10 ns) with
+both clocks running, because the registers reset synchronously. ``test_mode``
+must be 0, since in test mode it holds every internal reset inactive.
 
-Pins
-----
+No order is required between the two resets, at power-up or later. Every
+crossing returns to idle on either reset, because each half of a crossing is
+reset by its own domain's reset and by a synchronized copy of the other's.
+After ``core_rst_n`` rises, the core leaves reset at the second ``core_clk``
+edge that samples it high, and ``desc_ready`` rises at the third (with
+CTRL.ENABLE set). STATUS.CORE_RESET clears within three ``fabric_clk`` cycles
+of the release. The AHB-Lite slave serves an access in the first cycle after
+``fabric_rst_n`` rises.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 58 15 15
-
-   * - Edge
-     - Pins in order from west to east, or north to south
-     - Count
-     - Layers
-   * - south
-     - read manager 0 under stream buffer 0, write manager at the centre,
-       read manager 1 under stream buffer 1
-     - 1,066
-     - M3, M5
-   * - north
-     - descriptor and completion, at the centre
-     - 263
-     - M3, M5
-   * - west
-     - AHB-Lite, then ``core_clk`` at the middle with ``fabric_clk`` and the
-       resets, then scan and test
-     - 131
-     - M4
-   * - east
-     - none
-     - 0
-     -
-
-The memory fabric's ports should be placed below the south pins of the manager
-they connect to, and the vector core's descriptor ports above the north centre,
-so that no bus runs along the block.
-
-Power and routing over the block
---------------------------------
-
-The M9 straps are the block's supply pins (VDD and VSS), and the chip grid must
-connect to each of them. M8 and M9 carry power only, and the block's signals
-use M1 to M7. One track in four on M6 and M7, at a fixed offset from the block
-origin, is kept free of every block shape and is available to chip routing
-that crosses the block. The LEF shows these tracks free of obstruction.
-
-Static IR drop is limited to 2.5% of 0.63 V, 15.75 mV on each rail, and in the
-die the drop of the chip's grid down to the M9 pins adds to the block's own. The
-limit is therefore shared between the block and the chip's grid, and the chip
-grid may use only what the block's measured drop leaves.
-
-Scan
-----
-
-The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains
-0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``, and no
-chain crosses a domain. Shift runs with ``scan_en`` = 1 and ``test_mode`` = 1,
-both clocks at 100 MHz. ``test_mode`` holds every internal reset inactive.
-Clock gates open on ``scan_en``. The scan ports have 40% of the 10 ns shift
-period outside the block, on each side. In functional mode ``scan_en`` and
-``test_mode`` must be 0.
-
-Hand-off views
---------------
+Either reset can be applied alone while the other domain runs:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - The descriptor, completion and AXI4 handshake outputs drop at once,
+       without a clock edge. Descriptors in flight end without a completion,
+       and the fabric's interfaces, reset with it, drop this unit's
+       outstanding transactions, so each beat of a write burst in flight may
+       or may not have landed. The other units on the fabric are not affected.
+       The AHB-Lite slave keeps serving, with STATUS.CORE_RESET set and the
+       shadow copies at 0 until the first refresh after the release.
+   * - ``fabric_rst_n``
+     - The AHB-Lite registers reset (CTRL.ENABLE returns to 1) and core
+       traffic keeps running. While it is low, ``ahb_hreadyout`` is 1,
+       ``ahb_hresp`` is 0 and no access is taken. The captured error and the
+       counters live in the core domain and survive it, and no error clear
+       comes from it.
+
+Software normally clears CTRL.ENABLE and waits for STATUS.IDLE before it
+asserts a core reset.
+
+Scan
+----
+
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, and
+no chain crosses a clock domain or ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 14
+     - ``core_clk``
+     - 1,086 or 1,087 each
+   * - 15
+     - ``fabric_clk``
+     - 155
+
+Shift runs with ``scan_en`` = 1 and ``test_mode`` = 1 and both clocks at
+100 MHz, so a load takes 1,087 shift cycles. ``test_mode`` holds every internal
+reset inactive, and the clock gates open on ``scan_en``. The scan ports have
+40% of the 10 ns shift period outside the block on each side (4 ns), from the
+mean arrival of the chain's clock. The scan flops have only an inverted output
+(QN), and pattern generation takes each flop's polarity along a chain from the
+netlist. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+The block's timing holds ``scan_en`` and ``test_mode`` constant in both modes,
+so their own transitions are not timed. The chip's test controller must let
+``scan_en`` settle before the capture edge. Capture with ``test_mode`` = 1 and
+``scan_en`` = 0 is not a sign-off mode of the block.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into the layout
+folder's ``views``. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
    * - View
      - Contents
-   * - GDS
-     - the routed block with its macros and standard cells merged
-   * - LEF
-     - outline, pins on M3, M4 and M5, M9 supply pins, and obstructions on M1
-       to M8 except the reserved M6 and M7 tracks
-   * - Liberty
-     - timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C), arcs including the clock insertion delay
-   * - netlist
-     - the routed, scan-stitched gate-level Verilog of ``vsu``
+   * - ``vsu.gds``
+     - the routed block with the standard cells merged; the SRAMs stay as
+       their LEF abstracts, because the kit's fakerams have no drawn view
+   * - ``vsu.lef``
+     - outline, the signal pins on their edges and layers, the M9 supply pins,
+       and obstructions over what the block uses on M1 to M9 (and on the
+       threshold-voltage implants), with the reserved M6 and M7 tracks cut
+       out
+   * - ``vsu_SS.lib``, ``vsu_TT.lib``, ``vsu_FF.lib``
+     - timing model of the functional mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session with
+       that corner alone
+   * - ``vsu.v``
+     - the routed, scan-stitched netlist of ``vsu``, with tap cells and
+       without fill and decap cells
+   * - ``vsu.spef``
+     - parasitics of the routed block, one extraction for every corner
+   * - ``vsu_func.sdc``, ``vsu_shift.sdc``
+     - the constraints of each mode as signed off, with the port budgets'
+       reference pins written out, so they source no other file
+   * - ``rule_report.txt``
+     - the rule report of the layout, with its three counts and the place of
+       each shape counted
+   * - ``reserved_tracks.txt``
+     - layer, direction, centre, width and spacing of each reserved track
+   * - ``vsu_SS.figures`` and the like
+     - area, leakage and clock arrivals of each corner, as tabled above
+
+The Liberty models follow these conventions:
+
+- Arcs are referenced to the ``core_clk`` and ``fabric_clk`` pins and include
+  the tree's insertion delay. ``max_clock_tree_path`` and
+  ``min_clock_tree_path`` give the tree's latest and earliest arrival, SRAM
+  clock pins included.
+- The models were written from constraints without a driver on the inputs, so
+  no driving cell is counted into their arcs, and the chip's own clock driver
+  counts once, in the chip's timing.
+- The setup and hold arcs include the block's 5% derates. The clock-to-output
+  and combinational arcs do not, so the chip must derate the block's cell
+  delays like those of any other cell (0.95 early, 1.05 late) and must not
+  derate checks.
+- The area is the outline, 54,414.9 um2. The cells and SRAMs inside cover
+  23,920.2 um2.
+- The leakage is the block's at the corner, with the SRAMs' typical figure at
+  every corner.
+- The models are of the functional mode. Scan shift has no model and is timed
+  with the block's shift constraints.
+
+The SPEF is one for all corners because the kit has one set of RC rules. It is
+the router's extraction, which gives the wires about 6% less capacitance than
+the sign-off command's extraction (6.52 fF against 6.91 fF on
+``desc_valid``, for example).
+
+Read-back of the views
+----------------------
+
+``make views-readback`` reads each view as the chip would take it and writes
+its results under ``views/readback``. The checks of the sign-off command are
+not repeated there. Results for the views of run |run|:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Read back
+   * - LEF and GDS
+     - Both 462.240 x 117.720 um with top cell ``vsu``. Every one of the
+       1,460 signal pins has a GDS pin shape of the same rectangle on the same
+       layer and its label inside it. The 24 M9 straps are the same in both,
+       and each supply label lies on its own net. All 456 reserved M6 and
+       1,802 reserved M7 tracks are open in the LEF.
+   * - Liberty at SS and FF
+     - Each model loads in OpenSTA inside a wrapper with the block's ports.
+       With clocks at the pins, delays of 0 at the ports and the chip's
+       derates, setup and hold slack at 18 ports (AXI4 address, data, valid
+       and ready ports of the three managers, descriptor and completion,
+       AHB-Lite address, data, ready, response and ``fabric_rst_n``) was
+       compared with the flat routed netlist and SPEF. The model is at most 0.2 ps (SS) and 0.1 ps
+       (FF) more optimistic than the flat block, and 29 of the 36 figures of
+       each corner agree within 1 ps. The rest are pessimistic by up to
+       12.6 ps (SS) and 9.1 ps (FF), on hold of ``desc_data``, ``desc_valid``,
+       ``cpl_ready`` and ``ahb_hrdata``.
    * - SPEF
-     - extracted parasitics of the routed block
+     - Read onto ``vsu.v`` in OpenSTA, it annotates every driven net but 18
+       adder carry outputs (``CON``) that drive nothing.
    * - SDC
-     - one file per mode, ``func`` and ``shift``, with clocks, port delays and
-       the written reason of every exception
+     - ``vsu_func.sdc`` and ``vsu_shift.sdc`` read in OpenSTA on ``vsu.v``
+       with 0 warnings and 0 errors, each with both clocks. Reading the
+       netlist itself warns once for the tap cells, which have no timing
+       view.
+   * - rule report
+     - 37 clock trunk wires below M6 beyond pin access (46.04 um on the 96
+       trunk nets), 0 listed cells without padding, 0 block shapes on
+       reserved tracks, so ``make views`` fails
+
+Each read-back was seen to fail once on a bad input. The LEF with one pin moved
+by 1 um and the outline made 1.08 um taller failed on both. The abstract as
+written, before the reserved tracks are cut out, failed with every M6 track
+and 1,528 of the 1,802 M7 tracks blocked. The FF model compared with the flat
+block at SS failed, up to 321.6 ps optimistic. Constraints with an unknown port
+and an unknown pin failed with three warnings. A copy of the routed layout with
+one M6 wire added on a reserved track gave a rule report count of 1 at that
+place.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only, so these figures rest on them and are
+estimates:
+
+- the leakage of the models, of which the SRAMs give 2.45 mW at every corner,
+- the workload's power, where each SRAM counts at the specification's figure
+  (1.5 mW per 256x64, 1.2 mW per 128x64, 0.8 mW for the 256x32),
+- the static IR drop, which follows that power,
+- timing through the SRAMs inside the block, which sign-off derates by 10%
+  on top of the 5% of the cells. No port path passes through an SRAM, so the
+  models' port arcs do not rest on these views.
+
+Open items
+----------
+
+- The block's static IR drop, 3.07% on run |run|, is over its 2.5% share.
+- The rule report counts 37 clock trunk wires below M6, so ``make views``
+  fails on run |run| after writing every view.
+- The views' parasitics are the router's extraction, which reads the
+  ``core_clk`` mean arrival 8.7 ps earlier at SS than the sign-off command's
+  extraction does.
+- Scan shift and capture have no timing model.

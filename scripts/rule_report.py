@@ -462,15 +462,15 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    details = []
+    details = {"trunk": [], "padding": [], "reserved": []}
     try:
         padded = set(read(args.padded).split())
         if not padded:
             raise InputError("no masters in %s" % args.padded)
         design = Design(args.def_file, args.lef)
-        segments, length, trunks, routed = trunk_wiring(design, details)
-        unpadded, listed = padding(design, padded, details)
-        on_tracks, reserved = reserved_shapes(design, details)
+        segments, length, trunks, routed = trunk_wiring(design, details["trunk"])
+        unpadded, listed = padding(design, padded, details["padding"])
+        on_tracks, reserved = reserved_shapes(design, details["reserved"])
     except (InputError, KeyError, ValueError, AttributeError, IndexError) as error:
         print("FAIL rule_report: cannot run on %s (%s: %s)" % (args.def_file, type(error).__name__, error))
         return 1
@@ -484,10 +484,13 @@ def main():
         "%-44s %8d  of %d listed cells" % ("listed cells without padding", unpadded, listed),
         "%-44s %8d  %s; reserved tracks %s" % ("block shapes on reserved tracks", blocking,
             ", ".join("%s %d" % item for item in on_tracks.items()), ", ".join("%s %d" % item for item in reserved.items())),
-        "",
-    ] + details[:2000]
-    if len(details) > 2000:
-        lines.append("%d more" % (len(details) - 2000))
+    ]
+    # the places of each rule, so that one rule's count cannot crowd out another's
+    for places in details.values():
+        if places:
+            lines += [""] + places[:1000]
+        if len(places) > 1000:
+            lines.append("%d more" % (len(places) - 1000))
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     for line in lines[2:6]:

@@ -8,7 +8,7 @@ BACKEND_ENV = $(LAYOUT_ENV) SHIFT_SDC=$(abspath $(SHIFT_SDC))
 BACKEND_SCRIPTS = $(LAYOUT_SCRIPTS) flow/vsu/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) \
   $(wildcard constraints/vsu_clocks.sdc constraints/vsu_ports.sdc)
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco final
 
 cts: $(VSU_LAYOUT)/4_cts.def
 
@@ -55,25 +55,4 @@ $(VSU_LAYOUT)/5_route.png $(VSU_LAYOUT)/6_final.png: $(VSU_LAYOUT)/%.png: flow/l
 	$(LAYOUT_ENV) STAGE=$* QT_QPA_PLATFORM=offscreen $(PICTURE) -exit $< 2>&1 | tee $(VSU_LAYOUT)/$*_picture.log
 	test -s $@
 
-# hand-off views: abstract with the reserved tracks open, a timing model for
-# each corner written in a session of its own, netlist, parasitics and constraints
-VIEWS = $(VSU_LAYOUT)/views
-
-$(VIEWS)/vsu_SS.lib $(VIEWS)/vsu.abstract.lef $(VIEWS)/reserved_tracks.txt &: flow/vsu/views.tcl $(LAYOUT_SCRIPTS) $(VSU_LAYOUT)/6_final.def $(VSU_LAYOUT)/6_final.spef
-	mkdir -p $(VIEWS)
-	$(LAYOUT_ENV) LIB_CORNER=SS VIEW_MODEL=1 $(LAYOUT) -exit flow/vsu/views.tcl 2>&1 | tee $(VIEWS)/views_SS.log
-	test -s $(VIEWS)/vsu_SS.lib
-
-$(VIEWS)/vsu_%.lib: flow/vsu/views.tcl $(LAYOUT_SCRIPTS) $(VSU_LAYOUT)/6_final.def $(VSU_LAYOUT)/6_final.spef
-	mkdir -p $(VIEWS)
-	$(LAYOUT_ENV) LIB_CORNER=$* VIEW_MODEL=1 $(LAYOUT) -exit flow/vsu/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
-	test -s $@
-
-$(VIEWS)/vsu.lef: scripts/open_reserved_tracks.py $(VIEWS)/vsu.abstract.lef $(VIEWS)/reserved_tracks.txt
-	python3 scripts/open_reserved_tracks.py $(VIEWS)/vsu.abstract.lef $(VIEWS)/reserved_tracks.txt $@
-
-views: $(VIEWS)/vsu.lef $(VIEWS)/vsu_SS.lib $(VIEWS)/vsu_TT.lib $(VIEWS)/vsu_FF.lib $(VSU_LAYOUT)/6_final.gds
-	cp $(VSU_LAYOUT)/6_final.v $(VIEWS)/vsu.v
-	cp $(VSU_LAYOUT)/6_final.spef $(VIEWS)/vsu.spef
-	cp $(VSU_LAYOUT)/6_final.gds $(VIEWS)/vsu.gds
-	cp constraints/*.sdc $(VIEWS)/
+include flow/vsu/views.mk
