@@ -498,7 +498,7 @@ Port delays count from the mean clock arrival at the port registers, which is
 the sign-off timing's own convention. The outside clock must therefore arrive
 with the insertion delay of the block's tree, about 350 ps for ``core_clk``.
 The integration has to deliver the clock with that latency and check it in
-top-level timing. The port registers are spread along 405 um, so the skew
+top-level timing. The port registers are spread along 460 um, so the skew
 among them, within the 80 ps target, comes out of the inside budget.
 
 Floorplan
@@ -631,7 +631,7 @@ Placement
 The macros stand in one row along the north edge, 42 um deep (33.6 um for the
 write buffer SRAMs), which leaves a logic band of about 59 um on the south side.
 The row holds 16 x 16.72 + 3 x 8.36 = 292.6 um of macros, and the remaining
-112.4 um of the 405 um edge is channels, halos and the west end. From west to
+167.5 um of the 460.1 um core is channels, halos and the west end. From west to
 east:
 
 #. the AHB-Lite slave, clock entry and reset synchronizers,
@@ -662,25 +662,26 @@ Pins
    * - north
      - descriptor (258), completion (5)
      - 263
-     - M3, M5
+     - M5
    * - west
      - AHB-Lite (93), clocks and resets (4), test (34)
      - 131
-     - M4
+     - M4, M6
    * - east
      - none
      - 0
      -
 
-The 1,066 south pins on the 405 um edge average 0.38 um per pin. Alternating
+The 1,066 south pins on the 460 um core edge average 0.43 um per pin. Alternating
 between M3 (36 nm pitch) and M5 (48 nm pitch), each layer carries a pin every
-0.76 um, 21 M3 or 15 M5 tracks. Each AXI manager's pins lie under the unit it
+0.86 um, 24 M3 or 18 M5 tracks. Each AXI manager's pins lie under the unit it
 serves. A read manager under its stream buffer (about 134 um of macros) needs
 0.39 um per pin. The write manager under the centre (about 100 um) is the
 densest at 0.26 um per pin, 0.53 um on each layer, which is still 14 M3 or 11 M5
 tracks. The edge is therefore not short of pin sites, and the limit is the
-routing of 256-bit buses from the pins to their flops. The north pins fit in
-about 53 um of the centre at 0.4 um per layer. No pin is placed on M6 or M7.
+routing of 256-bit buses from the pins to their flops. The north pins lie on M5 over the centre, above the macros' obstructions. The
+west pins alternate between M4 and M6, the clocks and resets on M4, and the M6
+pins stand on free tracks between the reserved ones. No pin is placed on M7.
 
 Power grid and IR drop
 ----------------------
@@ -746,12 +747,13 @@ Yield rules
 
 Padding costs two sites of 0.054 x 0.27 um, 0.029 um2, per listed cell. Among
 the ASAP7 masters these are every scan flop and the wide gates (AND4, AO22,
-AOI22, full adders and larger). The 10,000 scan flops alone take 292 um2, 0.7%
+AOI22, full adders and larger). The 16,450 scan flops alone take 477 um2, 0.9%
 of the core, and the count of padded gates comes from the scan-mapped netlist.
 
-The core has 1,582 M6 tracks (64 nm pitch over 101.25 um), of which 395 are
-reserved, and 6,328 M7 tracks over 405 um, of which 1,582 are reserved. Signals
-route on M1 to M7 less the reserved tracks, and M8 and M9 carry power only.
+The die has 1,839 M6 tracks (64 nm pitch over 117.72 um), of which 456 are
+reserved, and 7,223 M7 tracks over 462.24 um, of which 1,802 are reserved.
+Signals route on M2 to M5. M6 and M7 carry the clock trunks and the leaf clock
+nets, less the reserved tracks, and M8 and M9 carry power only.
 
 Memories
 --------
