@@ -12,7 +12,8 @@ if {[info exists ::env(LIB_CORNER)]} {
 }
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]
+    # the fast corner has two SIMPLE views; the older one matches the slow view
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
   }
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
