@@ -125,3 +125,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 mode = "func"
+
+# faults
+# a pipe one stage longer still gives correct data at the ports, so only the latency probes catch it
+[[fault]]
+name = "pipe_stage"
+patch = "tests/faults/pipe_stage.patch"
+command = "make unit-pipe-latency PIPE_LATENCY_ONLY=test=offsets"
+says = "has no write buffer write"

@@ -325,6 +325,11 @@ module vsu_tb;
   always @(negedge core_clk)
     cycle++;
 
+  int fabric_cycle;
+
+  always @(posedge fabric_clk)
+    fabric_cycle++;
+
   // descriptor port
   logic [255:0] descriptor_queue[$];
   int descriptor_gap_percent = 0;
@@ -1294,12 +1299,81 @@ module vsu_tb;
       wait_done();
       check_counters();
     end
+
+    // a control bit vector of exactly 2048 beats, whose first bursts are checked before a core reset ends it
+    begin
+      int count = 2048 * 256;
+      longint source0 = allocate(4 * count);
+      longint destination = allocate(4 * count);
+      longint mask = allocate(count / 8 + 256, 128);
+      burst_list mask_plan;
+      set_bus(100, 0, 2, 20, 100);
+      submit(descriptor(OP_SCALE, source0, 0, destination, mask, count, 1));
+      repeat (400)
+        @(posedge core_clk);
+      mask_plan = planned_reads[MASK];
+      if (mask_plan.items.size() >= count / 1024)
+        report("test setup: no control bit vector burst issued before the core reset");
+      assert_core_reset(0.5);
+      repeat (11)
+        @(posedge core_clk);
+      release_core_reset(0);
+      check_counters();
+    end
+  endtask
+
+  // Four cycles of fabric reset, released after an even fabric edge. The clocks meet in the same phase at
+  // every such edge, so the refresh handshake after each release runs alike.
+  task automatic pulse_fabric_reset();
+    fabric_step();
+    fabric_rst_n = 1'b0;
+    repeat (4)
+      fabric_step();
+    if (fabric_cycle % 2 != 0)
+      fabric_step();
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // the write's own entry comes first
+  function automatic int first_valid_status(input int reads);
+    for (int k = 1; k <= reads; k++)
+      if (ahb_read_data[k][STATUS_SHADOW_VALID])
+        return k;
+    return reads + 1;
+  endfunction
+
+  // A refresh started after the end of a write's data phase is valid and carries an ERR_CLEAR written there,
+  // one started at that edge or before is not. SHADOW_VALID therefore returns a whole refresh later once the
+  // data phase of a CTRL write reaches the start edge, which is returned, counted from the release, for a
+  // write whose address phase is in the first cycle after it.
+  task automatic clear_refresh_start(output int start);
+    int first;
+    start = 0;
+    for (int data_end = 2; data_end < 30 && start == 0; data_end++) begin
+      int seen;
+      pulse_fabric_reset();
+      repeat (data_end - 2)
+        fabric_step();
+      ahb_add(1, CTRL, 32'h1);
+      repeat (60)
+        ahb_add(0, STATUS);
+      ahb_drive_address(ahb_requests[0]);
+      ahb_execute(1);
+      seen = data_end + first_valid_status(60);
+      if (data_end == 2)
+        first = seen;
+      else if (seen != first)
+        start = data_end;
+    end
+    if (start == 0)
+      report("no refresh start found within 30 edges of a fabric reset release");
   endtask
 
   // fabric reset alone in mid-traffic
   task automatic test_fabric_reset();
     logic [31:0] info;
     logic [31:0] address;
+    int start;
     set_bus(70, 20, 2, 20, 90);
     submit(error_descriptor(SOURCE0, SLVERR, 1, 200));
     for (int k = 0; k < 6; k++)
@@ -1357,16 +1431,22 @@ module vsu_tb;
     ahb_expect(ERR_ADDR_LO, address);
     check_counters();
 
-    // a reset at each point of the refresh that carries an ERR_CLEAR: the clear lands or is lost with the
-    // slave, never half, and the shadows come back
-    for (int phase = 0; phase < 10; phase++) begin
+    // a reset at each edge around the start of the refresh that carries an ERR_CLEAR, which is found first
+    clear_refresh_start(start);
+    $display("fabric_reset: an ERR_CLEAR written right after a release is carried by the refresh started at edge %0d",
+             start);
+    for (int edge_number = 2; edge_number <= start + 6; edge_number++) begin
+      bit applied = edge_number >= start + 2;
       if (!captured_valid) begin
-        submit(error_descriptor(phase % 2 == 0 ? MASK : SOURCE1, DECERR, 1, 120));
+        submit(error_descriptor(edge_number % 2 == 0 ? MASK : SOURCE1, DECERR, 1, 120));
         wait_done();
         check_capture();
       end
-      ahb_write(ERR_CLEAR, 32'd1);
-      repeat (phase)
+      pulse_fabric_reset();
+      ahb_add(1, ERR_CLEAR, 32'd1);
+      ahb_drive_address(ahb_requests[0]);
+      ahb_execute(1);
+      repeat (edge_number - 2)
         fabric_step();
       fabric_rst_n = 1'b0;
       repeat (4)
@@ -1375,7 +1455,10 @@ module vsu_tb;
       ahb_expect(CTRL, 32'h1);
       wait_shadow();
       ahb_read(ERR_INFO, info);
-      if (!info[0])
+      if (info[0] == applied)
+        report($sformatf("ERR_CLEAR %s by a fabric reset sampled first at edge %0d, the refresh started at edge %0d",
+                         applied ? "dropped" : "applied", edge_number, start));
+      if (applied)
         clear_capture();
       check_capture();
       check_counters();
