@@ -3,8 +3,9 @@ Gila-VSU design review
 
 The plan was reviewed against the specification by working concrete cases
 through it, and the table keeps each fault found, its fix and the test or run
-that covers it. Rows R1 to R12 come from the review of the plan, and rows C1
-to C4 from a second review of the refined architecture.
+that covers it. Rows R1 to R12 come from the review of the plan, rows C1
+to C4 from a second review of the refined architecture, and rows D1 to D8
+from the closure of the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,71 @@ to C4 from a second review of the refined architecture.
        latency as a boundary requirement.
      - the sign-off timing after the clock tree (port budgets re-sourced
        with the tree's reference pins)
+   * - D1
+     - The floorplan derived the outline from each netlist, so a later ECO
+       cell or hold buffer could move the die after RTL freeze.
+     - serious
+     - The core is fixed at 8,520 sites by 428 rows (die 462.24 x 117.72 um),
+       and the placed-layout check holds the die and the 4:1 shape.
+     - check-layout in CI, seen to fail on a die 0.54 um wider; the sign-off
+       goal on die area
+   * - D2
+     - Static IR drop was 3.07% on both rails at the write buffer regfile,
+       most of it in M8 straps carrying the macro current 12 to 14 um from M9
+       pairs 41 um apart.
+     - serious
+     - M9 pairs stand about 20 um apart. The drop is 1.97% on VDD and 1.80%
+       on VSS at the same regfile.
+     - the sign-off ir check (route-lanes2-d, Static IR drop record)
+   * - D3
+     - 37 pieces of clock trunk wiring (46 um) lay on M4 and M5 beside pins,
+       and the net feeding the lane clock gates had no trunk rule.
+     - serious
+     - The trunks route first, in groups whose pin windows do not touch, with
+       M2 to M5 blocked except near their pins, and stay held while the rest
+       routes. A clock gate's clock pin passes the trunk rule on.
+     - the rule report in make views and the own checks, 0, 0, 0
+       (route-lanes2-d, Clock trunks record)
+   * - D4
+     - The README's skew counted registers only, and the SRAM clock pins'
+       lead was not stated anywhere.
+     - minor
+     - The specification states the SRAM lead as a designed offset of
+       15 +/- 35 ps with the paths it helps and costs, and the clock report
+       gives insertion, register skew and the SRAM lead as separate verdicts.
+     - clock-report in the own checks, seen to fail on an RVT trunk
+   * - D5
+     - The size section derived the core from 50,000 cells of 0.13 um2, and
+       the lane table compared an incomplete four-lane netlist.
+     - minor
+     - The size is the measured one, with cells by unit, and the four-lane row
+       comes from the frozen RTL placed in the frozen outline.
+     - place-lanes4-b, units-lanes2 and units-lanes4 (Lane count record)
+   * - D6
+     - Mutants of the fabric reset during an error clear and of a 2048-beat
+       control bit vector survived, and the interface left the phase of the
+       clear open.
+     - minor
+     - The interface specification settles the clear's outcome by the reset
+       edge, and the fabric_reset and core_reset runs test both cases. The
+       held rotation mutant changes no output, which the run record shows.
+     - fabric_reset, core_reset, the sign-off mutants check (Mutant
+       survivors record)
+   * - D7
+     - The 10-cycle latency from stream buffer read to write buffer write was
+       not asserted.
+     - minor
+     - A probe checks every write buffer write against its group's issue in
+       every bench run. The sign-off bench may not reach inside the design, so
+       the probe runs from its own target.
+     - unit-pipe-latency, the pipe_stage fault entry
+   * - D8
+     - make signoff stopped at the views when the rule report failed, so the
+       sign-off command never ran, and the fast timing model read two fast
+       libraries of one group.
+     - minor
+     - make signoff runs views, equivalence, the sign-off command with
+       --record and the own checks in turn and fails if any fails. Each
+       timing model is written in a session of its own from one library per
+       group.
+     - make signoff, views-readback

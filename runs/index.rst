@@ -112,3 +112,47 @@ the sign-off of the last layout is recorded in `Sign-off <signoff.rst>`_.
      - 24,265
      - 78,988 and 3,364 taps
      - `Clock tree and routing <clock_tree.rst>`_
+   * - trunk-a
+     - route-lanes2-c's global route, trunk pass in a trial script
+     - trunks routed alone
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not counted
+     - 24,265
+     - 78,988 and 3,364 taps
+     - `Clock trunks <clock_trunks.rst>`_ (8 trunk pieces below M6)
+   * - trunk-b
+     - as trunk-a, windows by pin shape
+     - trunks, then the rest
+     - not run
+     - not run
+     - not run
+     - not kept
+     - 0 after a second call
+     - 24,265
+     - 78,988 and 3,364 taps
+     - `Clock trunks <clock_trunks.rst>`_ (87 trunk pieces below M6)
+   * - trunk-c
+     - as trunk-b, in window groups
+     - trunks routed alone
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not counted
+     - 24,265
+     - 78,988 and 3,364 taps
+     - `Clock trunks <clock_trunks.rst>`_ (0 trunk pieces below M6)
+   * - route-lanes2-d
+     - 2b2d509
+     - routed, filled, GDS, views
+     - +21.4 routed
+     - 0 routed
+     - +6.7 at FF
+     - 0 at the end of global route
+     - 0
+     - 24,265
+     - 78,988 and 3,364 taps
+     - `Clock trunks <clock_trunks.rst>`_, `Static IR drop <ir_drop.rst>`_
