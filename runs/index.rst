@@ -7,7 +7,9 @@ uncertainty. Slack before the clock tree is taken with ideal clocks and
 placement parasitics. The pictures in ``pictures/`` are made by
 ``flow/lib/picture.tcl`` and reduced by ``scripts/shrink_png.py``.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, and
-the sign-off of the last layout is recorded in `Sign-off <signoff.rst>`_.
+the sign-off of the last layout is recorded in `Sign-off <signoff.rst>`_. Each
+of the project's own checks was seen to fail on a bad input, as recorded in
+`Own checks on bad inputs <own_checks.rst>`_.
 
 .. list-table::
    :header-rows: 1

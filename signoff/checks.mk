@@ -1,3 +1,6 @@
+# the scan shift runs through the routed netlist, hold buffers and all
+SCAN_NETLIST ?= $(BUILD)/$(TOP)/6_final.v
+
 include tools/scan.mk tools/xcheck.mk
 
 OWN_CHECKS_DIR := $(BUILD)/$(TOP)/own_checks

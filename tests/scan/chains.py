@@ -48,7 +48,10 @@ def main():
     # loads of each net, and the driver behind each output pin
     loads = {}
     outputs = {}
+    scan_flops = set()
     for cell, name, pins in re.findall(r"^\s*(\w+)\s+(%s)\s*\((.*?)\);" % NAME, body, re.S | re.M):
+        if SCAN_FLOP.match(cell):
+            scan_flops.add(name)
         for pin, net in re.findall(r"\.(\w+)\(\s*(%s)\s*\)" % NAME, pins):
             if pin in ("QN", "Y"):
                 outputs[(name, pin)] = net
@@ -60,6 +63,7 @@ def main():
 
     lengths = []
     inversions = []
+    chained = set()
     for chain in range(CHAINS):
         end = aliases.get("scan_out[%d]" % chain, "scan_out[%d]" % chain)
         net = "scan_in[%d]" % chain
@@ -81,6 +85,7 @@ def main():
                 fail("chain %d: %d scan steps on %s after %d flops" % (chain, len(steps), net, flops))
             cell, name, pin = steps[0]
             if SCAN_FLOP.match(cell):
+                chained.add(name)
                 flops += 1
                 inverted += 1
                 net = outputs.get((name, "QN"))
@@ -93,6 +98,12 @@ def main():
             fail("chain %d holds no flop" % chain)
         lengths.append(flops)
         inversions.append(inverted % 2)
+
+    # a chain that a swapped connection leads round a flop still shifts, so every
+    # scan flop must lie on some chain
+    left_out = sorted(scan_flops - chained)
+    if left_out:
+        fail("%d scan flops in no chain, first %s" % (len(left_out), left_out[0]))
 
     with open(args.out, "w") as out:
         out.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n" % (CHAINS, ", ".join(map(str, lengths))))
