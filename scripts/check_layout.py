@@ -524,18 +524,21 @@ def main():
     if not lef_files:
         print("FAIL %-16s no LEF in %s" % ("inputs", args.lef_dir))
         return 1
-    lef = Lef(lef_files)
-    design = Def(args.def_file)
     check = Check()
-
-    padded = set(open(args.padded).read().split()) if os.path.exists(args.padded) else set()
-    core = check_utilization(check, design, lef, args.floorplan, padded)
-    core_top = core[3] + round(0.27 * design.units)
-    macros = check_macros(check, design, lef, core_top)
-    check_pins(check, design, lef, macros)
-    check_scan(check, design, lef, args.rtl)
-    check_layers(check, design, args.setup)
-    check_reserved(check, design, lef)
+    try:
+        lef = Lef(lef_files)
+        design = Def(args.def_file)
+        padded = set(open(args.padded).read().split()) if os.path.exists(args.padded) else set()
+        core = check_utilization(check, design, lef, args.floorplan, padded)
+        core_top = core[3] + round(0.27 * design.units)
+        macros = check_macros(check, design, lef, core_top)
+        check_pins(check, design, lef, macros)
+        check_scan(check, design, lef, args.rtl)
+        check_layers(check, design, args.setup)
+        check_reserved(check, design, lef)
+    except (OSError, AttributeError, ValueError, KeyError, IndexError, TypeError) as error:
+        print("FAIL %-16s cannot read %s (%s: %s)" % ("inputs", args.def_file, type(error).__name__, error))
+        return 1
 
     if check.failures:
         print("check_layout: %d checks failed" % check.failures)
