@@ -1,8 +1,8 @@
 Gila-VSU integration
 ====================
 
-.. |run| replace:: route-lanes2-c
-.. |commit| replace:: b28cff4
+.. |run| replace:: route-lanes2-e
+.. |commit| replace:: 2ade957
 
 The die carries sixteen Gila-VSU blocks, one beside each vector core. Each is
 a 4:1 strip with the memory fabric to its south and its vector core to its
@@ -12,9 +12,13 @@ specification, and this document gives what the chip must meet and what it may
 rely on where it places, powers, clocks, resets and tests the block.
 
 Figures come from the routed layout of run |run| (commit |commit|) and from the
-views that ``make views`` writes from it. Figures of the sign-off command are
-from its whole run on the same layout, recorded in the run record Sign-off of
-|run|.
+views that ``make views`` wrote from it, unless they name another run. Run
+route-lanes2-d (commit 2b2d509) gave the same layout as |run| at every stage up
+to the final DEF, so the static IR drop that the sign-off command's ir check
+found on it, recorded in the run record Static IR drop, holds for |run|. The
+workload power and the sign-off command's clock arrival are from its whole run
+on route-lanes2-c, recorded in the run record Sign-off of route-lanes2-c, and
+were not read again for |run|.
 
 Outline and placement
 ---------------------
@@ -56,7 +60,7 @@ copies may abut east edge to east edge as an N and an FN pair, and a copy may
 abut any other cell or block at its east edge whose own shapes keep the
 spacing rules across the outline. The block's nearest shapes to the east edge
 lie 1.05 um inside it (M2, M4 and M5 obstructions), the core ends at 1.08 um,
-and the M8 and M9 straps end 3.56 um inside.
+and the M8 and M9 straps end 4.44 um inside.
 
 The memory fabric's ports should be placed below the south pins of the manager
 they connect to, and the vector core's descriptor ports above the north centre,
@@ -157,14 +161,16 @@ from above.
      - Width
      - Left edges (um)
    * - VSS
-     - 12
+     - 23
      - 1.60 um
-     - 1.28 + 41.2 k, k = 0 to 11 (1.28 to 454.48)
+     - 1.28 + 20.56 k, k = 0 to 22 (1.28 to 453.60)
    * - VDD
-     - 12
+     - 23
      - 1.60 um
-     - 3.88 + 41.2 k, k = 0 to 11 (3.88 to 457.08)
+     - 3.88 + 20.56 k, k = 0 to 22 (3.88 to 456.20)
 
+The LEF gives each strap as three M9 pin shapes: the full-height rectangle and a
+40 nm piece at each of the north and south edges, 69 shapes a net on run |run|.
 The chip's grid must connect to every strap of both nets. Inside the block,
 horizontal M8 straps 1.6 um wide, one every 10 um and alternating between the
 nets, join the M9 straps, and the LEF shows them as obstructions.
@@ -180,12 +186,14 @@ to those pins is the chip's, counted by the chip on top of the block's share.
    :widths: 45 55
 
    * - Figure
-     - Run |run|
-   * - workload power at TT (estimate, see below)
-     - 123.5 mW, 176 mA per rail at 0.70 V, about 15 mA per strap
-   * - block's static IR drop, VDD and VSS
-     - 3.07% (21.5 mV) at the write buffer regfile, over the block's 2.5%
-   * - leakage at SS, TT and FF
+     - Value
+   * - workload power at TT (estimate, see below), route-lanes2-c
+     - 123.5 mW, 176 mA per rail at 0.70 V, about 7.7 mA for each of the 23
+       straps of a rail
+   * - block's static IR drop, route-lanes2-d
+     - 1.97% (13.8 mV) on VDD and 1.80% (12.6 mV) on VSS, both worst at the
+       write buffer regfile ``u_wr_buf.g_half[0]``, within the block's 2.5%
+   * - leakage at SS, TT and FF, |run|
      - 2.875, 2.506 and 2.486 mW, of which the SRAMs give 2.45 mW
 
 Routing over the block
@@ -253,16 +261,16 @@ latency in their arcs, so top-level timing with them shows any mismatch.
      - Port registers, earliest to latest (ps)
    * - SS
      - ``core_clk``
-     - 271.4
-     - 256.0 to 288.1 (1,716 registers)
+     - 264.7
+     - 247.2 to 282.0 (1,716 registers)
    * - TT
      - ``core_clk``
-     - 222.3
-     - 212.0 to 234.4
+     - 216.6
+     - 204.8 to 229.1
    * - FF
      - ``core_clk``
-     - 197.5
-     - 190.3 to 207.2
+     - 192.8
+     - 184.4 to 202.8
    * - SS
      - ``fabric_clk``
      - 69.5
@@ -270,24 +278,25 @@ latency in their arcs, so top-level timing with them shows any mismatch.
    * - TT
      - ``fabric_clk``
      - 55.6
-     - 53.5 to 56.4
+     - 53.6 to 56.4
    * - FF
      - ``fabric_clk``
      - 48.7
-     - 46.7 to 49.7
+     - 46.8 to 49.6
 
-The arrivals are taken midway between early and late with the block's 5%
-derates, from the pin with no driver, on the parasitics of the views. The
-sign-off command reads the ``core_clk`` mean at 290.0 ps at SS, because its
-own extraction gives the wires about 6% more capacitance (8.7 ps of the
-difference) and its constraints put a BUFx4 driver on the clock pin (the other
-9.9 ps).
+The table gives the views of run |run|. The arrivals are taken midway between
+early and late with the block's 5% derates, from the pin with no driver, on the
+parasitics of the views. The sign-off command reads a later arrival. On run
+route-lanes2-c, where the views gave a ``core_clk`` mean of 271.4 ps at SS, it
+read 290.0 ps, because its own extraction gives the wires about 6% more
+capacitance (8.7 ps of the difference) and its constraints put a BUFx4 driver
+on the clock pin (the other 9.9 ps). Its figure for |run| was not read.
 
 A neighbour's port registers must be clocked within 30 ps of the block's mean
 arrival at every corner. That is the window to which the block's own port
-registers are held, and they lie at most 16.7 ps from the mean on run |run|. An offset inside
-the window is taken from the outside budget on one side and added on the
-other, and top-level timing with the models checks the result.
+registers are held, and they lie at most 17.5 ps from the mean on run |run|.
+An offset inside the window is taken from the outside budget on one side and
+added on the other, and top-level timing with the models checks the result.
 
 .. list-table::
    :header-rows: 1
@@ -494,9 +503,10 @@ The Liberty models follow these conventions:
   with the block's shift constraints.
 
 The SPEF is one for all corners because the kit has one set of RC rules. It is
-the router's extraction, which gives the wires about 6% less capacitance than
-the sign-off command's extraction (6.52 fF against 6.91 fF on
-``desc_valid``, for example).
+the router's extraction, which gave the wires about 6% less capacitance than
+the sign-off command's extraction on run route-lanes2-c (6.52 fF against
+6.91 fF on ``desc_valid``, for example). On run |run| the router's extraction
+gives ``desc_valid`` 7.01 fF.
 
 Read-back of the views
 ----------------------
@@ -514,20 +524,20 @@ not repeated there. Results for the views of run |run|:
    * - LEF and GDS
      - Both 462.240 x 117.720 um with top cell ``vsu``. Every one of the
        1,460 signal pins has a GDS pin shape of the same rectangle on the same
-       layer and its label inside it. The 24 M9 straps are the same in both,
-       and each supply label lies on its own net. All 456 reserved M6 and
-       1,802 reserved M7 tracks are open in the LEF.
+       layer and its label inside it. The 46 M9 straps (23 a net) are the
+       same in both, and each supply label lies on its own net. All 456
+       reserved M6 and 1,802 reserved M7 tracks are open in the LEF.
    * - Liberty at SS and FF
      - Each model loads in OpenSTA inside a wrapper with the block's ports.
        With clocks at the pins, delays of 0 at the ports and the chip's
        derates, setup and hold slack at 18 ports (AXI4 address, data, valid
        and ready ports of the three managers, descriptor and completion,
        AHB-Lite address, data, ready, response and ``fabric_rst_n``) was
-       compared with the flat routed netlist and SPEF. The model is at most 0.2 ps (SS) and 0.1 ps
-       (FF) more optimistic than the flat block, and 29 of the 36 figures of
-       each corner agree within 1 ps. The rest are pessimistic by up to
-       12.6 ps (SS) and 9.1 ps (FF), on hold of ``desc_data``, ``desc_valid``,
-       ``cpl_ready`` and ``ahb_hrdata``.
+       compared with the flat routed netlist and SPEF. The model is at most
+       0.1 ps more optimistic than the flat block at both corners, and 29 of
+       the 36 figures of each corner agree within 1 ps. The rest are
+       pessimistic, by up to 13.7 ps (SS) and 9.3 ps (FF), the most on hold
+       of ``desc_data`` and ``ahb_hrdata``.
    * - SPEF
      - Read onto ``vsu.v`` in OpenSTA, it annotates every driven net but 18
        adder carry outputs (``CON``) that drive nothing.
@@ -537,18 +547,18 @@ not repeated there. Results for the views of run |run|:
        netlist itself warns once for the tap cells, which have no timing
        view.
    * - rule report
-     - 37 clock trunk wires below M6 beyond pin access (46.04 um on the 96
-       trunk nets), 0 listed cells without padding, 0 block shapes on
-       reserved tracks, so ``make views`` fails
+     - 0 clock trunk wires below M6 beyond pin access (all 96 trunk nets
+       routed), 0 of the 42,601 listed cells without padding, 0 block shapes
+       on reserved tracks
 
-Each read-back was seen to fail once on a bad input. The LEF with one pin moved
-by 1 um and the outline made 1.08 um taller failed on both. The abstract as
-written, before the reserved tracks are cut out, failed with every M6 track
-and 1,528 of the 1,802 M7 tracks blocked. The FF model compared with the flat
-block at SS failed, up to 321.6 ps optimistic. Constraints with an unknown port
-and an unknown pin failed with three warnings. A copy of the routed layout with
-one M6 wire added on a reserved track gave a rule report count of 1 at that
-place.
+Each read-back was seen to fail once on a bad input made from the views of run
+|run|. The LEF with one pin moved by 1 um and the outline made 1.08 um taller
+failed on both. The abstract as written, before the reserved tracks are cut
+out, failed with 390 of the 456 M6 tracks and 406 of the 1,802 M7 tracks
+blocked. The FF model compared with the flat block at SS failed, up to
+333.2 ps optimistic. Constraints with an unknown port and an unknown pin failed
+with three warnings. A copy of the routed layout with one M6 wire added on a
+reserved track gave a rule report count of 1 at that place.
 
 Estimates
 ---------
@@ -567,10 +577,9 @@ estimates:
 Open items
 ----------
 
-- The block's static IR drop, 3.07% on run |run|, is over its 2.5% share.
-- The rule report counts 37 clock trunk wires below M6, so ``make views``
-  fails on run |run| after writing every view.
-- The views' parasitics are the router's extraction, which reads the
+- The views' parasitics are the router's extraction, which read the
   ``core_clk`` mean arrival 8.7 ps earlier at SS than the sign-off command's
-  extraction does.
+  extraction on run route-lanes2-c.
+- The workload power and the sign-off command's clock arrival are from run
+  route-lanes2-c. The whole sign-off run of |run| was not read for them.
 - Scan shift and capture have no timing model.
