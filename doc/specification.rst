@@ -424,8 +424,17 @@ latency of that pin, both at SS with the late derate. It must lie within
 15 +/- 35 ps on each of the 21 SRAM clock pins (one on each fakeram, a read and
 a write clock on each write buffer SRAM), so no SRAM is clocked more than 50 ps
 before or 20 ps after the mean register. The lead differs from rib to rib with
-the depth of the local tree under each rib. In route-lanes2-c it is 14.8 ps on
-average and ranges from -8.8 to +43.6 ps.
+the depth of the local tree under each rib. In route-lanes2-e it is 10.3 ps on
+average and ranges from -12.0 to +41.5 ps (14.8 ps and -8.8 to +43.6 ps in
+route-lanes2-c).
+
+The skew target applies to the register clock pins alone, where route-lanes2-e
+measures 39.3 ps, and the SRAM lead is judged against its own window. The
+router's clock latency report gives a larger spread over all ``core_clk``
+sinks, 106 ps in route-lanes2-c, because it takes the earliest pin (an SRAM
+clock pin at 221 ps) with the early derate and the latest register with the
+late one. With the late derate on both, that SRAM pin arrives at 266 ps and
+the spread over all sinks of route-lanes2-c is 62 ps.
 
 The lead moves time between the two kinds of SRAM path:
 
