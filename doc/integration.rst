@@ -437,6 +437,13 @@ mean arrival of the chain's clock. The scan flops have only an inverted output
 (QN), and pattern generation takes each flop's polarity along a chain from the
 netlist. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
+The scan inputs have the least hold margin of the block: +4.4 ps at FF from
+``scan_in[2]`` to the scan input of its first flop (run signoff-e), with the
+minimum input delay of 0 from the mean clock arrival. Flat timing at the chip
+can read hold inside a block a few picoseconds worse than the block alone, so
+the chip must deliver ``scan_in`` no earlier than that, or add its own delay
+on the scan inputs.
+
 The block's timing holds ``scan_en`` and ``test_mode`` constant in both modes,
 so their own transitions are not timed. The chip's test controller must let
 ``scan_en`` settle before the capture edge. Capture with ``test_mode`` = 1 and

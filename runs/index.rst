@@ -158,3 +158,14 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - 24,265
      - 78,988 and 3,364 taps
      - `Clock trunks <clock_trunks.rst>`_, `Static IR drop <ir_drop.rst>`_
+   * - route-lanes2-e (signoff-e)
+     - 2ade957, clean checkout
+     - GDS, views, whole sign-off, own checks
+     - +22.5 sign-off
+     - 0 sign-off
+     - +4.4 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - 24,265
+     - 78,988 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS)

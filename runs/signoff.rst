@@ -1,5 +1,132 @@
-Sign-off of route-lanes2-c
-==========================
+Sign-off
+========
+
+Run signoff-e
+-------------
+
+``make signoff`` ran from a clean checkout of commit 2ade957 with no build
+folder, with the default thread count of 8 and ``signoff run -j 4 --record``.
+It rebuilt synthesis, the layout (run route-lanes2-e) and the views, proved
+the routed netlist equal to the RTL, ran the whole sign-off command in both
+modes and then the project's own checks, and exited 0 after about 2 hours 20
+minutes, about 2 hours of it in the sign-off command. Every stage's DEF
+has the same sha256 as in run route-lanes2-d (commit 2b2d509), so the two
+layouts are one. While the sign-off command ran, the checkout was moved on to
+commit 806f2b1, which changed only records, the integration notes, the layout
+check's handling of an unreadable DEF, and the own checks' scan shift, which
+now traces every scan flop and shifts through the routed netlist. The own
+checks ran from that commit.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  placement    4 of 4 items passed, 89 s
+   PASS  structure    7 of 7 items passed, 96 s
+           note: constant outputs that are listed: 65
+           note: unread inputs that are listed: 50
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  crossings    9 of 9 items passed, 248 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/core_rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  lvs          7 of 7 items passed, 489 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64, fakeregfile_128x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  equiv        6 of 6 items passed, 698 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  rtl          7 of 7 items passed, 1474 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 185 of 51451 compare points rest on 20000 random cycles (g_lane[0].u_lane.s1_slice_high[10], g_lane[0].u_lan
+   PASS  bench        16 of 16 items passed, 1568 s
+   PASS  macros       15 of 15 items passed, 1574 s
+   PASS  coverage     3 of 3 items passed, 1677 s
+   PASS  electrical   13 of 13 items passed, 2046 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 2052 s
+   PASS  corners      11 of 11 items passed, 2058 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  slack        36 of 36 items passed, 2058 s
+           note: paths that touch fakeram7_256x32, fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  power        4 of 4 items passed, 2065 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_256x32, fakeram_256x64, fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, s
+   PASS  ir           2 of 2 items passed, 2571 s
+           note: static, with ideal supplies: VDD over its 69 pin shapes on M9; VSS over its 69 pin shapes on M9
+   PASS  routing      6 of 6 items passed, 3229 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  gatesim      24 of 24 items passed, 3912 s
+   PASS  drc          3 of 3 items passed, 6163 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64, fakeregfile_128x64
+           note: the deck ran on 113 of the die's 564 windows; --seed draws others
+           note: 46231 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 6414 s
+           note: survivor 7 (all): rtl/vsu_sequencer.sv:538: u_sequencer.src1_rot_held[3] inverted (Yosys's $dff, pin Q, bit 3 of 4)
+           note: survivor 91 (control): rtl/vsu_stream_buf.sv:105: u_stream_buf0.next_read_parity stuck at 0
+           note: survivor 103 (control): rtl/vsu_stream_buf.sv:207: 'read_valid_2 || rot_changed_2' stuck at 1 as the condition of 'for (int j 
+   PASS  exceptions   3 of 3 items passed, 6706 s
+   PASS  constrained  19 of 19 items passed, 6708 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n
+   PASS  clocks       16 of 16 items passed, 6708 s
+   PASS  sdc          23 of 23 items passed, 6711 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 190 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   figures: bench_results_per_cycle=1.955 bench_lanes=2 bench_cycles=11149 synth_cells=66278
+            die_area_um2=54415 core_area_um2=53167 cell_area_um2=12018 wire_length_um=6.4417e+05
+            power_mw=123.71 period_ns=1 setup_slack_ns=0.022465 hold_slack_ns=0.004356
+            timed_endpoints=69864 exceptions=10 excepted_endpoints=1148 max_delays_ns=1
+            lane_efficiency=0.9775
+
+The worst setup path is the fabric reset input into its core-side
+synchronizer at SS (+22.5 ps), and the worst hold path is ``scan_in[2]`` into
+the scan input of a shadow register at FF (+4.4 ps), in both modes. The static
+drop is 1.97% on VDD (13.8 mV) and 1.80% on VSS (12.6 mV), both at the write
+buffer regfile ``u_wr_buf.g_half[0]``. The mutant survivors are the held
+rotation (7, shown in `Mutant survivors <mutants.rst>`_ to change no output)
+and two in the control draw (91, 103), within the bars. ``runs/signoff.csv``
+holds the 17 figures that ``--record`` wrote, so the record check had nothing
+to compare on this run and reads N/A.
+
+The project's own checks of the same run:
+
+.. code-block:: text
+
+   target         verdict  check              figure
+   clock-report   PASS     clock_insertion    insertion delay 322.8 ps max, 302.0 ps register mean on core_clk at SS (limit 350 ps)
+   clock-report   PASS     clock_skew         skew 39.3 ps over 16295 registers on core_clk at SS (limit 80 ps)
+   clock-report   PASS     clock_sram_lead    SRAM clock lead over the register mean 10.3 ps mean, -12.0 ps at u_stream_buf1.g_bank\[1\].g_part\[3\].u_sr
+   vt-share       PASS     slvt_share         4.3% SLVT of 78988 standard cells (limit 35%), RVT 88.8%, LVT 6.9%
+   utilization    PASS     utilization        45.78% of the core in cells, padding and macros (target 46%, 45.0 to 47.0%)
+   utilization    PASS     aspect             3.981:1 core width over height (target 4:1, 3.92 to 4.08)
+   rule-report    PASS     rule_report        trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0); report in build/vsu/rule_report.txt
+   scan-shift     PASS     scan_shift         200 bits through each of 16 chains of up to 1087 flops, 1287 shifts
+   reset-xcheck   PASS     reset_xcheck       no unknown control output in 665 core cycles after the resets, handshakes low and AHB ready at once on each
+
+The rule report of the final layout:
+
+.. code-block:: text
+
+   clock trunk wiring below M6 beyond pin access        0  0.00 um on 96 trunk nets, 96 of them routed
+   listed cells without padding                        0  of 42601 listed cells
+   block shapes on reserved tracks                     0  wires and vias 0, pins 0, grid 0; reserved tracks M6 456, M7 1802
+
+Not run in this record: the views' read-back, which was run on the same views
+and is recorded in the Gila-VSU integration notes, and the release bars of the
+sign-off command.
+
+Run of route-lanes2-c
+---------------------
+
 
 The whole sign-off command ran on the routed database of run route-lanes2-c
 (commit b28cff4, RTL as frozen at 9121af0) in both modes, with ``-j 4``. It took
@@ -73,7 +200,7 @@ placement checks, so it holds only their figures; the timing, power and bench
 figures wait for the next whole run, which is why the record check stays on
 the pending list.
 
-The IR drop stays open. The worst point is the write buffer regfile at the
+The IR drop stayed open on that run. The worst point is the write buffer regfile at the
 north centre, where two regfiles and the control bit vector SRAM stand over the
 lanes, the busiest logic of the unit. The grid feeds it through M5 collectors
 that reach M8 straps every 20 um, and the drop is 21.5 mV against 15.75 mV.
