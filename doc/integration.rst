@@ -16,9 +16,9 @@ views that ``make views`` wrote from it, unless they name another run. Run
 route-lanes2-d (commit 2b2d509) gave the same layout as |run| at every stage up
 to the final DEF, so the static IR drop that the sign-off command's ir check
 found on it, recorded in the run record Static IR drop, holds for |run|. The
-workload power and the sign-off command's clock arrival are from its whole run
-on route-lanes2-c, recorded in the run record Sign-off of route-lanes2-c, and
-were not read again for |run|.
+workload power and the sign-off figures are from the whole sign-off run of
+|run| (signoff-e), recorded in the run record Sign-off. The sign-off command's
+clock arrival was read on route-lanes2-c only.
 
 Outline and placement
 ---------------------
@@ -187,8 +187,8 @@ to those pins is the chip's, counted by the chip on top of the block's share.
 
    * - Figure
      - Value
-   * - workload power at TT (estimate, see below), route-lanes2-c
-     - 123.5 mW, 176 mA per rail at 0.70 V, about 7.7 mA for each of the 23
+   * - workload power at TT (estimate, see below), |run|
+     - 123.7 mW, 177 mA per rail at 0.70 V, about 7.7 mA for each of the 23
        straps of a rail
    * - block's static IR drop, route-lanes2-d
      - 1.97% (13.8 mV) on VDD and 1.80% (12.6 mV) on VSS, both worst at the
@@ -510,10 +510,9 @@ The Liberty models follow these conventions:
   with the block's shift constraints.
 
 The SPEF is one for all corners because the kit has one set of RC rules. It is
-the router's extraction, which gave the wires about 6% less capacitance than
-the sign-off command's extraction on run route-lanes2-c (6.52 fF against
-6.91 fF on ``desc_valid``, for example). On run |run| the router's extraction
-gives ``desc_valid`` 7.01 fF.
+the router's extraction, which differs from the sign-off command's net by net.
+On ``desc_valid`` the router gave 6.52 fF against the sign-off command's
+6.91 fF on run route-lanes2-c, and 7.01 fF against 6.09 fF on run |run|.
 
 Read-back of the views
 ----------------------
@@ -587,6 +586,6 @@ Open items
 - The views' parasitics are the router's extraction, which read the
   ``core_clk`` mean arrival 8.7 ps earlier at SS than the sign-off command's
   extraction on run route-lanes2-c.
-- The workload power and the sign-off command's clock arrival are from run
-  route-lanes2-c. The whole sign-off run of |run| was not read for them.
+- The sign-off command's clock arrival at the port registers was read on run
+  route-lanes2-c only, not on |run|.
 - Scan shift and capture have no timing model.
