@@ -130,6 +130,113 @@ reasoning covers the control survivor that holds ``read_valid_2 ||
 rot_changed_2`` of stream buffer 0 at 1: loading the operands in every cycle
 keeps the same relation.
 
+Stream buffer read parity (control survivor 91)
+-----------------------------------------------
+
+The mutant holds ``next_read_parity`` of ``u_stream_buf0`` at 0. The register
+follows bit 0 of the next entry the lanes will read, because the lanes read
+every entry once and in order from entry 0 after a core reset. The fill side
+registers ``fill_ready`` as ``~held_next[a] | (a != p)``, where ``a`` is bit 0
+of the next beat's entry and ``p`` that of the next lane read, so that no beat
+arrives for a holding slot whose beat cannot leave in that cycle. The mutant
+takes ``read_valid`` alone as ``p``, which is wrong whenever the next entry to
+read is odd. It changes no data, but it refuses R beats that the RTL takes, and
+it can hold off R of read manager 0, which the Gila-VSU specification, section
+Read streams and burst planning, rules out. The mutant is therefore observable.
+
+The fill control was enumerated from reset in a small model of its equations:
+the arrival and written counts, the two holding slots, the next read and the
+ready flop. In every cycle a beat may be offered or not, and the lanes may read
+the next entry or not once it is written. The model allows up to 10 entries
+between the next read and the newest beat. The fill control sees the reads only
+through bit 0 of the next read and whether that entry is written, so a longer
+distance adds no behaviour, and limits of 4, 6 and 10 gave the same results.
+In the RTL ``fill_ready`` is 1 in every reachable state, and no beat is
+overwritten or written to a wrong entry even with ``fill_ready`` forced to 1.
+The mutant lowers ``fill_ready`` in one kind of cycle only. The lanes read an
+odd entry while the oldest unwritten beat, also odd, waits in the holding
+register, and the next even beat arrives and is written past it. The mutant
+then takes the next read to be odd and refuses the next beat for one cycle,
+where the RTL knows that the read is even and lets the odd beat leave. In the
+model the shortest case has beats of entries 0 to 4 in cycles 0 to 4 and lane
+reads of entries 0 and 1 in cycles 2 and 4, and beat 5 is refused in cycle 5.
+
+A refusal leaves one more beat in the 4-beat R skid buffer of ``u_rd_port0``,
+which drains only in a cycle without an R beat, and RREADY falls once 3 beats
+wait there. Two refusals in one unbroken run of R beats therefore hold off R.
+While the lanes read one entry every 4 cycles, a run has at most one refusal,
+because the refusal shifts the later beats by a cycle into the phase where odd
+reads meet odd beats. A second refusal needs the read pace to slip by an odd
+number of cycles within the run. That happens when groups wait for source 1.
+While the mask staging register is full, mask beats hold off R of read
+manager 1 for both IDs, so source 1 arrives unevenly while source 0 still
+streams at one beat per cycle.
+
+The bench missed it because it checks RREADY of read manager 0 only at the
+reset release and compares no cycle timing. The refusals did shift timing in
+its runs: the workload took 11,145 cycles in place of 11,149, and the random
+runs drew other stimulus in their later phases. With probes bound into the
+stream buffers and read ports for diagnosis, the RTL refused no beat and held
+at most 1 beat in the skid in all twelve runs. The mutant refused beats in 11
+of them (93 in the workload) and filled the skid to 3 beats in random seed=1,
+random seed=2 and workload.
+
+A copy of the bench (``tb/`` is unchanged) adds a check and a run. At every
+``core_clk`` edge with ``core_rst_n`` high, RVALID high with RREADY low on read
+manager 0 is an error. The read memory resets with the core and presents no
+beat before an AR, so the reset release needs no exception. The run
+``+test=source_stream`` submits three masked AXPY descriptors of 4096 elements
+one at a time, against memory that is always ready with no R gaps. Their
+latencies are 2, 10 and 40 cycles and source 0 starts 0, 3 and 6 words into a
+32-byte word. It takes 7 us of simulated time. On the mutant:
+
+.. code-block:: text
+
+   2396.80 ns ERROR read manager 0 holds off R
+   4608.80 ns ERROR read manager 0 holds off R
+   BENCH FAIL with 2 errors
+
+The descriptors were chosen from single-descriptor trials at latencies 2, 10
+and 40 and source offsets 0, 3 and 5 words. COPY, SCALE and unmasked AXPY, and
+masked COPY and SCALE, of 4096 elements never held off R on the mutant, and
+masked AXPY did in all nine trials. Masked AXPY of 512 to 2048 elements did so
+only at some offsets and latencies, and of 300 elements never. With bench seeds
+1 to 10 the run failed on the mutant and passed on the RTL every time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Runs of the bench copy
+     - RTL
+     - mutation by hand
+     - sign-off build, mutant 91
+   * - source_stream, Verilator
+     - pass
+     - fail, first error 2396.80 ns
+     - fail, first error 103.80 ns
+   * - other twelve, Verilator
+     - pass
+     - random seed=1 and workload fail
+     - random seed=1, 2 and 3 fail
+   * - all thirteen, four-state simulator
+     - pass
+     - random seed=1 to 4, workload and source_stream fail
+     - not run
+
+The sign-off build is the sign-off command's own mutation netlist, from a
+sign-off run of the frozen RTL in a clean checkout that drew the same mutants
+under the same numbers as signoff-e. It was compiled with the bench copy, and
+``+signoff_mutant`` chooses the mutant. Its runs are not cycle-identical to the
+RTL (the workload takes 11,177 cycles there), so its first error falls at
+another time. In that build the unmutated design and survivors 7 and 103
+passed all thirteen runs.
+
+The check and the run are not yet in ``tb/``, so survivor 91 still survives
+the sign-off command's mutant check. The bench already holds twelve runs, the
+most that the sign-off command takes, so the new stimulus has to join one of
+them. This stays a listed miss of the bench until then.
+
 Pipe latency check
 ------------------
 
@@ -161,28 +268,34 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Draw
      - verif/mutants_before
      - verif/mutants
+     - signoff-e
    * - all modules, caught
      - 27 of 30 (90 %)
+     - 29 of 30 (96.7 %)
      - 29 of 30 (96.7 %)
    * - all modules, survivors
      - 6, 7, 16
      - 7
+     - 7
    * - control logic, caught
+     - 18 of 20 (90 %)
      - 18 of 20 (90 %)
      - 18 of 20 (90 %)
    * - control logic, survivors
      - 91, 103
      - 91, 103
+     - 91, 103
 
 In verif/mutants, mutant 6 was caught by core_reset and mutant 16 by
 fabric_reset. Mutant 7 and control mutant 103 change no output, as shown
-above. Control mutant 91 changes when stream buffer 0 is ready for R beats.
-It was not analysed here and no run catches it. Both draws pass their bars.
+above. Control mutant 91 holds off R of read manager 0, as shown above, and
+survives in signoff-e because the bench in ``tb/`` has neither the R check nor
+the source_stream run yet. Both draws pass their bars in every run.
 
 What was run
 ------------
@@ -208,7 +321,22 @@ What was run
 - The changed core_reset and fabric_reset runs on the synthesized netlist of
   the frozen RTL, in Verilator, from three random starts and from all ones: all
   passed, and each fabric_reset run found the refresh start at edge 3.
+- The model of the stream buffer fill control, for the RTL and for mutant 91,
+  from reset with 2 to 10 entries between the next read and the newest beat.
+- A copy of the RTL with ``next_read_parity`` of ``u_stream_buf0`` held at 0
+  by hand (stream buffer 1 unchanged), in Verilator with unique X values,
+  with initial values zero and random: all twelve runs of ``tb/`` passed, and
+  with the diagnostic probes gave the refusal counts above.
+- The bench copy with the R check and the source_stream run: all thirteen runs
+  on the RTL and on the hand mutation, in Verilator (initial values zero and
+  random, with the same verdicts) and in the four-state simulator, with the
+  results in the table above. Also source_stream with bench seeds 1 to 10 in
+  Verilator.
+- The bench copy on the sign-off command's mutation build, in Verilator with
+  random initial values: all thirteen runs with no mutant and with mutants 7,
+  91 and 103.
 
 Not run: the other ten runs on netlists, the final netlist, and the whole
 sign-off. The probes do not run on a netlist, which has none of the probed
-modules.
+modules. The sign-off command's mutant check was not run with the R check and
+the source_stream run, because ``tb/`` does not hold them yet.
