@@ -169,3 +169,14 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - 24,265
      - 78,988 and 3,364 taps
      - `Sign-off <signoff.rst>`_ (SIGNOFF PASS)
+   * - release-1.0
+     - 62eb84a, the checkout and build of signoff-e
+     - sign-off command with the release bars
+     - +22.5 sign-off
+     - 0 sign-off
+     - +4.4 at FF, sign-off
+     - not rerun
+     - 0, and the sign-off DRC passes
+     - 24,265
+     - 78,988 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, 30 checks, record 19 of 19)

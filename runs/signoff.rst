@@ -120,9 +120,21 @@ The rule report of the final layout:
    listed cells without padding                        0  of 42601 listed cells
    block shapes on reserved tracks                     0  wires and vias 0, pins 0, grid 0; reserved tracks M6 456, M7 1802
 
-Not run in this record: the views' read-back, which was run on the same views
-and is recorded in the Gila-VSU integration notes, and the release bars of the
-sign-off command.
+The views' read-back ran on the same views and is recorded in the Gila-VSU
+integration notes.
+
+Release bars
+------------
+
+``signoff run signoff/vsu.toml --release -j 4`` then ran on the same checkout,
+moved to commit 62eb84a (which adds this record and the recorded figures), with
+the build of signoff-e. Every check passed again, and the record check
+compared the run's figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Run of route-lanes2-c
 ---------------------
