@@ -6,7 +6,24 @@ SHELL := /bin/bash
 TOP := vsu
 BUILD := build
 THREADS := 8
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# the level: vsu, release 1.0 with two lanes, or its four-lane derivative
+# vsu_x4; both build the top module vsu from the same sources, each in a
+# build folder, a flow folder and a configuration of its own
+LEVEL ?= vsu
+LEVELS := vsu vsu_x4
+ifneq ($(words $(filter $(LEVELS),$(LEVEL))),1)
+$(error LEVEL takes one of: $(LEVELS))
+endif
+LEVEL_DIR := $(BUILD)/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+DESIGN_JSON := $(if $(filter vsu,$(LEVEL)),design.json,designs/$(LEVEL).json)
+ifeq ($(LEVEL),vsu_x4)
+ifneq ($(filter-out 4,$(LANES)),)
+$(error vsu_x4 has four lanes)
+endif
+LANES := 4
+endif
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -32,16 +49,17 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB
 # design sources
 RTL_INCLUDE := rtl
 ifeq ($(origin RTL_FILES),undefined)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 endif
 
-# a trial at another lane count builds from a copy of the package with LANES
-# changed, in place of rtl/vsu_pkg.sv
+# a level or a trial at another lane count builds from a copy of the package
+# with LANES changed, in place of rtl/vsu_pkg.sv; the design description of
+# vsu_x4 names that copy
 ifdef LANES
 ifneq ($(filter-out 2 4,$(LANES)),)
 $(error LANES takes 2 or 4)
 endif
-LANES_PACKAGE := $(BUILD)/$(TOP)/lanes/vsu_pkg.sv
+LANES_PACKAGE := $(LEVEL_DIR)/lanes/vsu_pkg.sv
 RTL_FILES := $(patsubst rtl/vsu_pkg.sv,$(LANES_PACKAGE),$(RTL_FILES))
 endif
 
@@ -49,7 +67,7 @@ SDC_FUNC := constraints/vsu_func.sdc
 SDC_SHIFT := constraints/vsu_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-SYNTH_DIR := $(BUILD)/$(TOP)/synth
+SYNTH_DIR := $(LEVEL_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # A stage's inputs.md5 lists the sums of its input files and its settings. It is rewritten only
@@ -60,18 +78,18 @@ define content_stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all kit synth equivalence floorplan place early lock bench test signoff units model-selftest FORCE
+.PHONY: all kit synth equivalence floorplan place early lock bench test test-level signoff units model-selftest FORCE
 all: synth
 
 include tools/tools.mk
-include flow/$(TOP)/layout.mk
--include flow/$(TOP)/backend.mk
+include flow/$(LEVEL)/layout.mk
+-include flow/$(LEVEL)/backend.mk
 include model/model.mk
 include signoff/checks.mk
 include $(wildcard tests/unit/*/*.mk)
 
-PLACED_DEF ?= $(BUILD)/$(TOP)/3_place.def
-PLACED_NETLIST ?= $(BUILD)/$(TOP)/3_place.v
+PLACED_DEF ?= $(LEVEL_DIR)/3_place.def
+PLACED_NETLIST ?= $(LEVEL_DIR)/3_place.v
 
 # kit with the yield rules
 $(KIT_DIR)/inputs.md5: FORCE
@@ -96,9 +114,9 @@ synth: $(SYNTH_NETLIST)
 
 equivalence: $(EQUIV_DIR)/verdict.txt
 
-ifeq ($(wildcard flow/$(TOP)/layout.mk),)
+ifeq ($(wildcard flow/$(LEVEL)/layout.mk),)
 floorplan place:
-	@echo "flow/$(TOP)/layout.mk is missing, so there is no layout stage"
+	@echo "flow/$(LEVEL)/layout.mk is missing, so there is no layout stage"
 	@exit 1
 endif
 
@@ -109,8 +127,8 @@ early: place
 lock:
 	signoff lock
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+bench: $(LANES_PACKAGE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(LEVEL)-bench
 
 # unit benches and the reference model
 UNIT_TARGETS := unit-lane unit-vsu_stream_buf unit-vsu_wr_buf unit-sequencer unit-rd-port unit-wr-planner unit-cpl unit-ahb unit-desc-queue
@@ -120,18 +138,38 @@ units: $(UNIT_TARGETS)
 model-selftest:
 	python3 model/vsu_model.py selftest
 
-# what CI runs on every landing
+# what CI runs on every landing, for each level
 test: model-selftest units
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) LEVEL=vsu test-level
+	$(MAKE) LEVEL=vsu_x4 test-level
+
+test-level: $(LANES_PACKAGE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-ci
 	$(MAKE) kit synth place check-layout early
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 
+# Release 1.0 stays as built: the rebuilt final DEF and netlist of vsu carry
+# the sums of its signed-off run (route-lanes2-e, run signoff-e), and any
+# difference fails. The sums file is written once, from that run's build.
+RELEASE_SUMS := runs/vsu_release_1.0.sha256
+
+.PHONY: release-sums
+release-sums:
+	@test "$(LEVEL)" = vsu || { echo "FAIL release_sums: only vsu has released sums"; exit 1; }
+	@test -s $(RELEASE_SUMS) || { echo "FAIL release_sums: $(RELEASE_SUMS) is missing"; exit 1; }
+	@if (cd $(LEVEL_DIR) && sha256sum --check --strict $(abspath $(RELEASE_SUMS))); then \
+	  echo "PASS release_sums: 6_final.def and 6_final.v equal those of release 1.0"; \
+	else \
+	  echo "FAIL release_sums: the rebuilt vsu differs from release 1.0"; exit 1; \
+	fi
+
 # the whole chain to GDS and the views, then the sign-off command and the
-# project's own checks; both run, and either one's failure fails the target
+# project's own checks; all run, and any one's failure fails the target
 signoff: kit synth final
 	status=0; \
+	if [ $(LEVEL) = vsu ]; then $(MAKE) release-sums || status=1; fi; \
 	$(MAKE) views || status=1; \
-	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/$(TOP)/6_final.v || status=1; \
+	$(MAKE) equivalence EQUIV_NETLIST=$(LEVEL_DIR)/6_final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
-	$(MAKE) own-checks FINAL_DEF=$(BUILD)/$(TOP)/6_final.def || status=1; \
+	$(MAKE) own-checks FINAL_DEF=$(LEVEL_DIR)/6_final.def || status=1; \
 	exit $$status

@@ -159,13 +159,13 @@ def macro_box(design, lef, name):
     return x, y, x + round(width * design.units), y + round(height * design.units)
 
 
-def check_utilization(check, design, lef, floorplan, padded):
+def check_utilization(check, design, lef, floorplan, padded, outline):
     width = (design.die[2] - design.die[0]) / design.units
     height = (design.die[3] - design.die[1]) / design.units
     check.report(
         "outline",
-        abs(width - OUTLINE[0]) < 1e-3 and abs(height - OUTLINE[1]) < 1e-3,
-        "die %.3f x %.3f um (frozen %.2f x %.2f um)" % ((width, height) + OUTLINE),
+        abs(width - outline[0]) < 1e-3 and abs(height - outline[1]) < 1e-3,
+        "die %.3f x %.3f um (frozen %.2f x %.2f um)" % ((width, height) + tuple(outline)),
     )
     core = (
         min(r[0] for r in design.rows),
@@ -514,6 +514,7 @@ def main():
     parser.add_argument("--floorplan", default="flow/vsu/floorplan.tcl")
     parser.add_argument("--padded", default="build/kit/padded_masters.txt")
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--outline", type=float, nargs=2, default=OUTLINE, metavar=("WIDTH", "HEIGHT"), help="frozen die in um")
     args = parser.parse_args()
 
     for path in (args.def_file, args.setup, args.floorplan, args.padded):
@@ -529,7 +530,7 @@ def main():
         lef = Lef(lef_files)
         design = Def(args.def_file)
         padded = set(open(args.padded).read().split()) if os.path.exists(args.padded) else set()
-        core = check_utilization(check, design, lef, args.floorplan, padded)
+        core = check_utilization(check, design, lef, args.floorplan, padded, args.outline)
         core_top = core[3] + round(0.27 * design.units)
         macros = check_macros(check, design, lef, core_top)
         check_pins(check, design, lef, macros)

@@ -1,19 +1,19 @@
 # the scan shift runs through the routed netlist, hold buffers and all
-SCAN_NETLIST ?= $(BUILD)/$(TOP)/6_final.v
+SCAN_NETLIST ?= $(LEVEL_DIR)/6_final.v
 
 include tools/scan.mk tools/xcheck.mk
 
-OWN_CHECKS_DIR := $(BUILD)/$(TOP)/own_checks
-OWN_CHECKS_SUMMARY := $(BUILD)/$(TOP)/own_checks.txt
+OWN_CHECKS_DIR := $(LEVEL_DIR)/own_checks
+OWN_CHECKS_SUMMARY := $(LEVEL_DIR)/own_checks.txt
 OWN_CHECKS := clock-report vt-share utilization rule-report scan-shift reset-xcheck
 
 # layouts judged; the starting utilization is that of the floorplan
-FINAL_DEF ?= $(BUILD)/$(TOP)/6_final.def
-STARTING_DEF ?= $(BUILD)/$(TOP)/2_floorplan.def
+FINAL_DEF ?= $(LEVEL_DIR)/6_final.def
+STARTING_DEF ?= $(LEVEL_DIR)/2_floorplan.def
 CLOCK_DEF ?= $(FINAL_DEF)
 VT_DEF ?= $(FINAL_DEF)
 RULES_DEF ?= $(FINAL_DEF)
-RULE_REPORT ?= $(BUILD)/$(TOP)/rule_report.txt
+RULE_REPORT ?= $(LEVEL_DIR)/rule_report.txt
 
 CLOCK_ENV = FLOW_DIR=$(CURDIR)/flow KIT_DIR=$(abspath $(KIT_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
   FUNC_SDC=$(abspath $(SDC_FUNC)) THREADS=$(THREADS) CLOCK_DEF=$(abspath $(CLOCK_DEF))

@@ -1,4 +1,5 @@
-PIPE_LATENCY_DIR := build/unit/pipe_latency
+# one build of the design's bench for each level
+PIPE_LATENCY_DIR := build/unit/pipe_latency$(if $(filter-out vsu,$(LEVEL)),-$(LEVEL))
 PIPE_LATENCY_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv \
   models/fakeregfile_128x64.sv
 PIPE_LATENCY_PROBES := tb/vsu_pipe_latency.sv
@@ -8,9 +9,9 @@ PIPE_LATENCY_JOBS ?= 4
 PIPE_LATENCY_ONLY ?= +
 
 # the design's bench with the probes after the scoreboard, whose package they import
-PIPE_LATENCY_BENCH := $(shell python3 -c 'import json; files = json.load(open("design.json"))["bench"]["files"]; \
+PIPE_LATENCY_BENCH := $(shell python3 -c 'import json; files = json.load(open("$(DESIGN_JSON)"))["bench"]["files"]; \
   k = files.index("tb/vsu_scoreboard.sv") + 1; print(" ".join(files[:k] + ["$(PIPE_LATENCY_PROBES)"] + files[k:]))')
-PIPE_LATENCY_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+PIPE_LATENCY_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 .PHONY: unit-pipe-latency
 units: unit-pipe-latency
