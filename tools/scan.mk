@@ -1,5 +1,5 @@
-SCAN_DIR := $(BUILD)/scan
-SCAN_NETLIST ?= $(BUILD)/$(TOP)/3_place.v
+SCAN_DIR := $(LEVEL_DIR)/scan
+SCAN_NETLIST ?= $(LEVEL_DIR)/3_place.v
 SCAN_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MACRO_MODELS := models/fakeram_256x64.sv models/fakeram7_256x32.sv models/fakeregfile_128x64.sv
 SCAN_BENCH := tests/scan/vsu_scan_tb.sv

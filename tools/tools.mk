@@ -26,7 +26,7 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt &: $(SYNTH_DIR)/inputs.md5
 
 # cells by unit, from a second run that keeps every module but optimizes across
 # them, which gives the flat run's cells with the path of their module
-UNITS_DIR := $(BUILD)/$(TOP)/units
+UNITS_DIR := $(LEVEL_DIR)/units
 
 .PHONY: unit-counts
 unit-counts: $(UNITS_DIR)/unit_counts.txt
@@ -41,7 +41,7 @@ $(UNITS_DIR)/unit_counts.txt: tools/unit_counts.tcl $(SYNTH_DIR)/inputs.md5
 
 # equivalence of the flow's last netlist with the RTL, in functional mode
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := $(BUILD)/$(TOP)/eqcheck
+EQUIV_DIR := $(LEVEL_DIR)/eqcheck
 EQUIV_CLOCKS := core_clk fabric_clk
 EQUIV_SCAN_ENABLE := scan_en
 EQUIV_SCAN_OUTPUTS := scan_out
@@ -53,13 +53,13 @@ space := $(empty) $(empty)
 comma := ,
 quoted = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))
 
-$(BUILD)/$(TOP)/eqcheck.md5: FORCE | $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+$(LEVEL_DIR)/eqcheck.md5: FORCE | $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_LIBS) $(SYNTH_DIR)/hints/hints.lec tools/tools.mk tools/strip_ports.py,$(shell $(SYNTH_TOOL) --version; $(EQUIV_TOOL) --version))
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # resolved build folder with its inputs one folder below. A netlist with scan flops is compared
 # with scan_en held low and without the scan outputs, which the RTL ties low.
-$(EQUIV_DIR)/verdict.txt: $(BUILD)/$(TOP)/eqcheck.md5
+$(EQUIV_DIR)/verdict.txt: $(LEVEL_DIR)/eqcheck.md5
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence of $(EQUIV_NETLIST) with the RTL"

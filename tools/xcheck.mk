@@ -1,4 +1,4 @@
-XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_DIR := $(LEVEL_DIR)/xcheck
 XCHECK_RTL_FILES ?= $(RTL_FILES)
 XCHECK_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv models/fakeregfile_128x64.sv
 XCHECK_BENCH := tests/xcheck/vsu_xcheck_tb.sv
@@ -6,7 +6,7 @@ XCHECK_BENCH := tests/xcheck/vsu_xcheck_tb.sv
 .PHONY: reset-xcheck
 
 # four states from time zero, so a register without a reset shows as x at the outputs
-reset-xcheck:
+reset-xcheck: $(LANES_PACKAGE)
 	@mkdir -p $(XCHECK_DIR)
 	$(SIMULATE) --timescale 1ns/1ps -I $(RTL_INCLUDE) -y $(RTL_INCLUDE) +libext+.sv --top vsu_xcheck_tb --seed 1 --threads 4 \
 	  $(XCHECK_MODELS) $(XCHECK_RTL_FILES) $(XCHECK_BENCH) \
