@@ -15,21 +15,25 @@ UNIT_SEQUENCER_SOURCES := \
   models/fakeregfile_128x64.sv \
   tests/unit/sequencer/vsu_sequencer_tb.sv
 UNIT_SEQUENCER_SEEDS := 1 2
+UNIT_SEQUENCER_LANES := 2 4
 
 .PHONY: unit-sequencer
 
-# built for the package's lane count and for two lanes
+# built and run for each lane count from a copy of the package, and a failing variant fails the target
 unit-sequencer:
-	mkdir -p $(UNIT_SEQUENCER_DIR)/lanes2
-	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = 2;/' rtl/vsu_pkg.sv > $(UNIT_SEQUENCER_DIR)/lanes2/vsu_pkg.sv
-	set -e; for variant in package lanes2; do \
-	  package=rtl/vsu_pkg.sv; \
-	  if [ $$variant = lanes2 ]; then package=$(UNIT_SEQUENCER_DIR)/lanes2/vsu_pkg.sv; fi; \
+	status=0; \
+	for lanes in $(UNIT_SEQUENCER_LANES); do \
+	  variant=lanes$$lanes; \
+	  mkdir -p $(UNIT_SEQUENCER_DIR)/$$variant; \
+	  package=$(UNIT_SEQUENCER_DIR)/$$variant/vsu_pkg.sv; \
+	  sed -E "s/^( *localparam int LANES = )[0-9]+;/\1$$lanes;/" rtl/vsu_pkg.sv > $$package; \
+	  grep -q "^ *localparam int LANES = $$lanes;" $$package || { echo "rtl/vsu_pkg.sv sets no LANES"; exit 1; }; \
 	  verilator --binary --timing -Wno-fatal -j 4 --top-module vsu_sequencer_tb \
 	    -Mdir $(UNIT_SEQUENCER_DIR)/$$variant -o vsu_sequencer_tb $$package $(UNIT_SEQUENCER_SOURCES) \
 	    > $(UNIT_SEQUENCER_DIR)/$$variant.build.log 2>&1 || { cat $(UNIT_SEQUENCER_DIR)/$$variant.build.log; exit 1; }; \
 	  for seed in $(UNIT_SEQUENCER_SEEDS); do \
 	    echo "$$variant, seed $$seed:"; \
-	    $(UNIT_SEQUENCER_DIR)/$$variant/vsu_sequencer_tb +seed=$$seed +verilator+quiet; \
+	    $(UNIT_SEQUENCER_DIR)/$$variant/vsu_sequencer_tb +seed=$$seed +verilator+quiet || status=1; \
 	  done; \
-	done
+	done; \
+	exit $$status
