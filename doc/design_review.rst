@@ -4,8 +4,9 @@ Gila-VSU design review
 The plan was reviewed against the specification by working concrete cases
 through it, and the table keeps each fault found, its fix and the test or run
 that covers it. Rows R1 to R12 come from the review of the plan, rows C1
-to C4 from a second review of the refined architecture, and rows D1 to D8
-from the closure of the routed layout.
+to C4 from a second review of the refined architecture, rows D1 to D8
+from the closure of the routed layout, and rows X1 to X3 from the review of
+the plan of the four-lane derivative ``vsu_x4``.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,34 @@ from the closure of the routed layout.
        timing model is written in a session of its own from one library per
        group.
      - make signoff, views-readback
+   * - X1
+     - Four lanes in the outline of ``vsu`` start at 49.3% (place-lanes4-b),
+       near 50% with padding, so the utilization check (45.0 to 47.0%) and
+       the placed-layout check fail.
+     - serious
+     - ``vsu_x4`` has an outline of its own, 8,842 sites by 444 rows (die
+       479.628 x 122.04 um, 58,533.8 um2), set by the method of the ``vsu``
+       freeze from the four-lane scan-mapped netlist and then frozen. The
+       die area goal of its limits brackets it.
+     - utilization and check-layout of ``vsu_x4`` (45.8%), the die_area_um2
+       goal of its sign-off run
+   * - X2
+     - In the outline of ``vsu``, a grid fix for two more lanes under the
+       regfile would change the M9 supply pins and M8 obstructions, or put
+       stacks on M6 and M7 tracks that the trunk needs.
+     - minor
+     - ``vsu_x4`` has its own grid script, planned with its trunk corridors
+       from its own power map, and the integration notes give its current
+       and drop per rail.
+     - the ir check and the rule report of ``vsu_x4``, Integration notes
+       (vsu_x4)
+   * - X3
+     - Equivalence alone (scan_en held at 0, scan outputs left out) does not
+       show that release 1.0 is unchanged: a rebuilt ``vsu`` with a moved
+       cell or another chain order still passes it.
+     - minor
+     - The flow files of ``vsu`` are not edited, and ``make signoff`` holds
+       the rebuilt final DEF and netlist of ``vsu`` to the sums of run
+       signoff-e (``runs/vsu_release_1.0.sha256``) and fails on a difference.
+     - release-sums in ``make signoff``, seen to fail on a die 0.54 um wider
+       and on a missing netlist (Own checks record)

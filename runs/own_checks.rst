@@ -218,3 +218,38 @@ cells of the trunk's east end swapped to RVT is recorded in
 check-layout's failure on a die 0.54 um wider is recorded in the Gila-VSU
 design review (item D1). The ``own-checks`` summary target was not run on the
 bad inputs.
+
+Checks added for the four-lane derivative
+-----------------------------------------
+
+``make release-sums`` holds the rebuilt final DEF and netlist of ``vsu`` to
+the sums of run signoff-e in ``runs/vsu_release_1.0.sha256``. It was run with
+``LEVEL_DIR`` set to a folder holding a copy of the signoff-e files with one
+fault each, and with the unchanged files, at commit 2ad0237:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Verdict
+   * - the final DEF and netlist of signoff-e
+     - PASS release_sums
+   * - the DEF with the die 0.54 um wider (``DIEAREA`` to 462,780)
+     - FAIL, ``6_final.def: FAILED``
+   * - the same DEF, and the netlist missing
+     - FAIL, ``6_final.v: FAILED open or read``
+
+The layout check of ``vsu_x4`` takes its frozen die as ``--outline``. Its
+first run on the placed layout of place-x4-a failed the outline, since the
+target gave the die rounded to 479.63 um where the layout has 479.628 um::
+
+   FAIL outline          die 479.628 x 122.040 um (frozen 479.63 x 122.04 um)
+
+The target now gives 479.628 x 122.04 um, and the same DEF passes.
+
+The DRC coverage table (``scripts/drc_coverage.py``) fails on a run folder
+without a report and on one whose report has no window beside it::
+
+   FAIL drc_coverage: /tmp/drcbad/report.json is missing
+   FAIL drc_coverage: /tmp/drcbad2 holds no window

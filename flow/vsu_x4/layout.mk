@@ -39,4 +39,4 @@ $(VSU_LAYOUT)/3_place.png: flow/lib/picture.tcl $(VSU_LAYOUT)/3_place.def
 	test -s $@
 
 check-layout: $(VSU_LAYOUT)/3_place.def
-	python3 scripts/check_layout.py --def $< --lef-dir $(KIT_DIR) --padded $(KIT_DIR)/padded_masters.txt --setup flow/vsu/setup.tcl --floorplan flow/vsu_x4/floorplan.tcl --rtl rtl --outline 479.63 122.04
+	python3 scripts/check_layout.py --def $< --lef-dir $(KIT_DIR) --padded $(KIT_DIR)/padded_masters.txt --setup flow/vsu/setup.tcl --floorplan flow/vsu_x4/floorplan.tcl --rtl rtl --outline 479.628 122.04

@@ -1,0 +1,334 @@
+source $::env(FLOW_DIR)/lib/flow.tcl
+set design_input $::env(BUILD_DIR)/3_place.def
+source $::env(FLOW_DIR)/vsu/setup.tcl
+source $::env(KIT_DIR)/clock_rules.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set centre_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+set trunk_cell BUFx24_ASAP7_75t_SL
+set trunk_inverter INVx13_ASAP7_75t_SL
+set sram_clock_cell BUFx6f_ASAP7_75t_L
+set local_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+proc pin_x {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc output_net {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc sinks_of {net_name} {
+  return [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+}
+
+proc passes_clock {inst} {
+  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+# a buffer at every port; buffer_ports leaves out the clocks, whose roots come
+# with the trees, and the inputs under case analysis
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {core_clk fabric_clk}} continue
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [passes_clock [[sta::sta_to_db_pin [lindex $loads 0]] getInst]]} continue
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $port]] \
+    -buffer_name port_buffer -net_name port_buffer
+}
+pad_listed_masters
+detailed_placement
+
+# SRAM clock pins leave the tree while it is built, so the builder does not
+# put them on a macro tree of their own
+set sram_clocks {}
+foreach pin [sinks_of core_clk] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend sram_clocks [sta::sta_to_db_pin $pin]
+  }
+}
+foreach iterm $sram_clocks {
+  $iterm disconnect
+}
+puts "clock: [llength $sram_clocks] SRAM clock pins set aside"
+
+# clock gates leave the tree too and later hang on the trunk two levels above
+# the rib over them (the trunk stages invert, so two keep the phase), so that
+# the gate's own delay and the tree behind it start early and the gated
+# registers arrive with the rest
+set gate_clocks {}
+foreach pin [sinks_of core_clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_clocks $iterm
+  }
+}
+foreach iterm $gate_clocks {
+  $iterm disconnect
+}
+puts "clock: [llength $gate_clocks] clock gates set aside"
+
+# core_clk trunk along the centre line: a balanced binary split of the sinks
+# by x, so that every rib sees the same buffers and wire lengths from the root.
+# Each level stands four rows above the one before: the trunk spacing rule
+# leaves one M6 track in four, and levels on one line took the tracks over
+# each other's pins
+set rib_depth 3
+set rib_nets {}
+set upper_spans {}
+set level_step [expr {4 * [um [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+proc trunk_branch {loads low high depth name} {
+  set x [expr {($low + $high) / 2.0}]
+  set y [expr {$::centre_y + $depth * $::level_step}]
+  set inst [insert_buffer -buffer_cell $::trunk_cell -load_pins $loads \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  set net [output_net $inst]
+  if {$depth == $::rib_depth - 2} {
+    dict set ::upper_spans [$net getName] [list $low $high]
+  }
+  if {$depth == $::rib_depth} {
+    lappend ::rib_nets [$net getName]
+    dict set ::rib_spans [$net getName] [list $low $high]
+    return $inst
+  }
+  set west {}
+  set east {}
+  foreach pin $loads {
+    if {[pin_x $pin] < $x} {
+      lappend west $pin
+    } else {
+      lappend east $pin
+    }
+  }
+  trunk_branch $west $low $x [expr {$depth + 1}] ${name}_west
+  trunk_branch $east $x $high [expr {$depth + 1}] ${name}_east
+  return $inst
+}
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set centre [trunk_branch [sinks_of core_clk] $core_left $core_right 0 core_clock_trunk]
+puts "clock: [llength $rib_nets] ribs"
+
+# root at the port and repeaters on the way to the centre, at most 120 um
+# apart; each stage costs more insertion than the wire it saves
+set root_x [expr {$core_left + 2.0}]
+set root [insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $root_x [expr {$centre_y - $level_step}]] \
+  -buffer_name core_clock_root -net_name core_clock_root]
+set span [expr {($core_left + $core_right) / 2.0 - $root_x}]
+set repeaters [expr {int(ceil($span / 120.0)) - 1}]
+set load [get_pins -of_objects $centre -filter "direction == input"]
+for {set i $repeaters} {$i > 0} {incr i -1} {
+  set x [expr {$root_x + $i * $span / ($repeaters + 1)}]
+  set repeater [insert_buffer -buffer_cell $trunk_cell -load_pins $load -location [list $x [expr {$centre_y - $level_step}]] \
+    -buffer_name core_clock_repeater -net_name core_clock_repeater]
+  set load [get_pins -of_objects $repeater -filter "direction == input"]
+}
+
+# the trunk stages after the root become inverters, which are faster than
+# buffers. The root stays a buffer, as the port's own, and where the stages
+# after it are odd in count the first of them does too, so that the ribs see
+# the clock in phase
+set inverter [[ord::get_db] findMaster $trunk_inverter]
+set kept [list [get_full_name $root]]
+if {(1 + $repeaters + $rib_depth) % 2} {
+  lappend kept [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]] -filter "direction == input"]]]
+}
+foreach inst [$block getInsts] {
+  if {![string match core_clock_* [$inst getName]] || [$inst getName] in $kept} continue
+  $inst swapMaster $inverter
+}
+
+# fabric_clk root beside its port; its registers sit in the west zone
+set fabric_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net fabric_clk \
+  -location [list $root_x [expr {$centre_y - 2 * $level_step}]] -buffer_name fabric_clock_root -net_name fabric_clock_root]
+
+# local trees under each rib, under the fabric root and behind each clock gate
+set tree_nets [concat $rib_nets [[output_net $fabric_root] getName]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend tree_nets [$gated getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $local_cells -apply_ndr none -max_skew 40
+
+foreach iterm $gate_clocks {
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  foreach net_name [dict keys $upper_spans] {
+    lassign [dict get $upper_spans $net_name] low high
+    if {$x >= $low && $x < $high} {
+      $iterm connect [$block findNet $net_name]
+    }
+  }
+}
+
+# SRAM clock pins hang on the rib over them through one buffer under the
+# macro, which clocks them ahead of their registers: hold on the SRAM inputs
+# gains what setup there can spare, and the read paths gain as much. The
+# buffer stands 5 um below the macro, clear of the straps over its halo, so
+# that the rib can reach it on M6 and M7
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  foreach net_name $rib_nets {
+    lassign [dict get $rib_spans $net_name] low high
+    if {$x >= $low && $x < $high} {
+      $iterm connect [$block findNet $net_name]
+    }
+  }
+  set macro_bottom [um [[[$iterm getInst] getBBox] yMin]]
+  set pin [sta::db_to_sta_pin $iterm]
+  insert_buffer -buffer_cell $sram_clock_cell -load_pins $pin -location [list $x [expr {$macro_bottom - 5.0}]] \
+    -buffer_name sram_clock -net_name sram_clock
+}
+
+# every net from a clock port through buffers is a clock net
+proc mark_clock_nets {net} {
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![passes_clock $inst]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        mark_clock_nets [$output getNet]
+      }
+    }
+  }
+}
+# rib balance: the local trees differ in depth, so a rib whose sinks see the
+# clock early gets delay buffers at its input, up to the latest rib as built
+proc sink_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[passes_clock $inst]} {
+      lappend arrivals {*}[sink_arrivals [output_net [sta::db_to_sta_inst $inst]]]
+    } else {
+      lappend arrivals [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+set rib_delay_cell BUFx4f_ASAP7_75t_L
+
+# A rib gets a delay only when it is more than one delay cell behind. As
+# routed, a delay cell takes 17 to 27 ps here, and the estimate reads the
+# centre rib, the latest, 15 to 25 ps later against the others than routing
+# does; at 10 ps every other rib ended a cell late, 352 ps at the latest sink.
+set rib_tolerance 25.0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  foreach net_name $rib_nets {
+    set arrivals [sink_arrivals [$block findNet $net_name]]
+    dict set rib_latency $net_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $rib_latency]]
+  }
+  puts "clock: round $round, rib latency [lmap net_name $rib_nets {format %.1f [dict get $rib_latency $net_name]}]"
+  set delayed 0
+  foreach net_name $rib_nets {
+    if {$latest - [dict get $rib_latency $net_name] <= $rib_tolerance} continue
+    set rib_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
+    set input [get_pins -of_objects [sta::db_to_sta_inst $rib_buffer] -filter "direction == input"]
+    lassign [$rib_buffer getLocation] x y
+    insert_buffer -buffer_cell $rib_delay_cell -load_pins $input -location [list [um $x] [um $y]] \
+      -buffer_name core_clock_rib_delay -net_name core_clock_rib_delay
+    incr delayed
+  }
+  if {$delayed == 0} break
+}
+
+# tree cells, the rib delays and the clock gates on the trunk leave the M8
+# strap windows, where the grid's M6 and M7 via pads leave the trunk rule no
+# track near their pins
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      continue
+    }
+    if {![passes_clock $inst]} continue
+    lappend cells $inst {*}[tree_cells [output_net [sta::db_to_sta_inst $inst]]]
+  }
+  return $cells
+}
+set windows {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend windows [list [expr {[$box yMin] - [dbu 0.5]}] [expr {[$box yMax] + [dbu 0.5]}]]
+      }
+    }
+  }
+}
+set moved 0
+foreach port {core_clk fabric_clk} {
+  foreach inst [tree_cells [[$block findBTerm $port] getNet]] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window low high
+      if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+      set below [expr {$low - [$box dy]}]
+      set y [expr {[$box yMin] - $below < $high - [$box yMin] ? $below : $high}]
+      $inst setLocation [$box xMin] $y
+      incr moved
+      break
+    }
+  }
+}
+puts "clock: $moved tree cells moved off the M8 strap windows"
+
+foreach port {core_clk fabric_clk} {
+  mark_clock_nets [[$block findBTerm $port] getNet]
+}
+assign_clock_trunk_rule
+
+# legal places for the new cells
+pad_listed_masters
+detailed_placement
+check_placement
+write_stage 4_1_tree
+
+# the tree is built at the slow corner alone, and the fast corner joins for
+# repair; port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/vsu/scenes.tcl
+estimate_parasitics -placement
+puts "clock: core_clk at the slow corner"
+report_clock_latency -clock core_clk -scenes slow
+report_clock_skew -clock core_clk -scenes slow
+report_scenes
+
+# repair at the slow and fast corners
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+pad_listed_masters
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -clock core_clk -scenes slow
+report_clock_skew -clock core_clk -scenes slow
+report_scenes
+report_design_area
+write_stage 4_cts
