@@ -1,5 +1,5 @@
 # The back end of vsu_x4: the scripts of vsu on its own build folder, which
-# layout.mk sets, with its own clock tree script.
+# layout.mk sets, with its own clock tree, routing and trunk scripts.
 SHIFT_SDC ?= constraints/vsu_shift.sdc
 GDS_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS ?= $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
@@ -27,7 +27,7 @@ $(VSU_LAYOUT)/4_cts.def: flow/vsu_x4/clock.tcl $(BACKEND_SCRIPTS) $(KIT_DIR)/clo
 	test -s $@
 
 # global route, repair, detailed route
-$(VSU_LAYOUT)/5_route.def: flow/vsu/route.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
+$(VSU_LAYOUT)/5_route.def: flow/vsu_x4/route.tcl flow/vsu_x4/trunks.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/5_route.log
 	test -s $@

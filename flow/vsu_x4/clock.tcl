@@ -174,6 +174,25 @@ foreach iterm $gate_clocks {
   }
 }
 
+# The four lane gates gather on the east span. As loads of the trunk net itself
+# they stretched it across the lanes, the estimate of that net read the ribs
+# below it 30 to 45 ps later than routing did, and the rib balance then
+# delayed the other ribs too far. The gates of a span hang on a buffer of
+# their own beside the span's driver, so the trunk net keeps its branches.
+foreach net_name [dict keys $upper_spans] {
+  set gates {}
+  foreach iterm $gate_clocks {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net_name} {
+      lappend gates [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {[llength $gates] < 2} continue
+  lassign [[[[$block findNet $net_name] getFirstOutput] getInst] getLocation] x y
+  insert_buffer -buffer_cell $trunk_cell -load_pins $gates -location [list [um $x] [expr {[um $y] - $level_step}]] \
+    -buffer_name core_clock_gates -net_name core_clock_gates
+  puts "clock: [llength $gates] clock gates on a buffer of their own under $net_name"
+}
+
 # SRAM clock pins hang on the rib over them through one buffer under the
 # macro, which clocks them ahead of their registers: hold on the SRAM inputs
 # gains what setup there can spare, and the read paths gain as much. The
@@ -225,11 +244,15 @@ proc sink_arrivals {net} {
 }
 set rib_delay_cell BUFx4f_ASAP7_75t_L
 
-# A rib gets a delay only when it is more than one delay cell behind. As
-# routed, a delay cell takes 17 to 27 ps here, and the estimate reads the
-# centre rib, the latest, 15 to 25 ps later against the others than routing
-# does; at 10 ps every other rib ended a cell late, 352 ps at the latest sink.
-set rib_tolerance 25.0
+# A rib gets a delay only when it is more than one delay cell behind, since a
+# cell takes 17 to 27 ps here as routed and a smaller lag is better left than
+# overshot
+set rib_tolerance 30.0
+
+# each further delay stands 3 um west of the one it drives: beside each other,
+# the router joined them on M4 within their pins' windows and not on the trunk
+# layers
+set rib_delay_step 3.0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   foreach net_name $rib_nets {
@@ -246,7 +269,7 @@ for {set round 0} {$round < 4} {incr round} {
     set rib_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
     set input [get_pins -of_objects [sta::db_to_sta_inst $rib_buffer] -filter "direction == input"]
     lassign [$rib_buffer getLocation] x y
-    insert_buffer -buffer_cell $rib_delay_cell -load_pins $input -location [list [um $x] [um $y]] \
+    insert_buffer -buffer_cell $rib_delay_cell -load_pins $input -location [list [expr {[um $x] - $rib_delay_step * ($round + 1)}] [um $y]] \
       -buffer_name core_clock_rib_delay -net_name core_clock_rib_delay
     incr delayed
   }

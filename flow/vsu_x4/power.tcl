@@ -19,12 +19,21 @@ set m9_offset 1.0
 set m9_pairs [expr {round($core_width / 20.0)}]
 set m9_pitch [expr {floor(($core_width - 2 * $m9_offset - 2 * $m9_width - $m9_spacing) / ($m9_pairs - 1) / 0.08) * 0.08}]
 
+# M8 straps alternate every 10 um, and on the first layout one VSS strap fell
+# over the write buffer regfiles against two of VDD. With both halves written
+# in every cycle the VSS drop there was twice that of VDD, so the straps move
+# until the first VSS strap lies 2.1 um above the regfiles' south edge, which
+# gives each net two straps over them
+set core_bottom [um [[$block getCoreArea] yMin]]
+set regfile_bottom [um [[[lindex $write_buffer 0] getBBox] yMin]]
+set m8_offset [expr {round(fmod($regfile_bottom + 2.1 - $core_bottom, 20.0) / 0.08) * 0.08}]
+
 # rails, M5 collectors, M8 and M9 straps; the M9 straps are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20.0 -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
