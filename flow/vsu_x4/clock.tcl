@@ -175,22 +175,36 @@ foreach iterm $gate_clocks {
 }
 
 # The four lane gates gather on the east span. As loads of the trunk net itself
-# they stretched it across the lanes, the estimate of that net read the ribs
-# below it 30 to 45 ps later than routing did, and the rib balance then
-# delayed the other ribs too far. The gates of a span hang on a buffer of
-# their own beside the span's driver, so the trunk net keeps its branches.
+# they stretched it across the lanes, the estimate of that net read the east
+# ribs 30 to 45 ps later than routing did, and the rib balance then delayed
+# the other ribs too far. The gates of a span hang instead on an inverter of
+# their own from the net above the span, which keeps their phase and clocks
+# them a trunk stage earlier than the span, against the depth of the gated
+# trees behind them.
 foreach net_name [dict keys $upper_spans] {
+  set span_net [$block findNet $net_name]
   set gates {}
   foreach iterm $gate_clocks {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net_name} {
-      lappend gates [sta::db_to_sta_pin $iterm]
+      lappend gates $iterm
     }
   }
   if {[llength $gates] < 2} continue
-  lassign [[[[$block findNet $net_name] getFirstOutput] getInst] getLocation] x y
-  insert_buffer -buffer_cell $trunk_cell -load_pins $gates -location [list [um $x] [expr {[um $y] - $level_step}]] \
-    -buffer_name core_clock_gates -net_name core_clock_gates
-  puts "clock: [llength $gates] clock gates on a buffer of their own under $net_name"
+  set span_driver [[$span_net getFirstOutput] getInst]
+  set above [[$span_driver findITerm A] getNet]
+  set above_driver [[$above getFirstOutput] getInst]
+  lassign [$above_driver getLocation] x y
+  set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_inverter] core_clock_gates_$net_name]
+  set gate_net [odb::dbNet_create $block core_clock_gates_$net_name]
+  [$gate_driver findITerm A] connect $above
+  [$gate_driver findITerm Y] connect $gate_net
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  $gate_driver setLocation $x [expr {$y - [dbu $level_step]}]
+  $gate_driver setPlacementStatus PLACED
+  puts "clock: [llength $gates] clock gates on an inverter of their own from [$above getName]"
 }
 
 # SRAM clock pins hang on the rib over them through one buffer under the
@@ -228,7 +242,10 @@ proc mark_clock_nets {net} {
   }
 }
 # rib balance: the local trees differ in depth, so a rib whose sinks see the
-# clock early gets delay buffers at its input, up to the latest rib as built
+# clock early gets delay buffers between it and its local tree, up to the
+# latest rib as built. The SRAM buffers bypass the local tree and stay on the
+# rib: behind the delays, the SRAMs of a shallow rib came 39 ps after the
+# registers' mean
 proc sink_arrivals {net} {
   set arrivals {}
   foreach iterm [$net getITerms] {
@@ -242,7 +259,7 @@ proc sink_arrivals {net} {
   }
   return $arrivals
 }
-set rib_delay_cell BUFx4f_ASAP7_75t_L
+set rib_delay_cell BUFx12f_ASAP7_75t_L
 
 # A rib gets a delay only when it is more than one delay cell behind, since a
 # cell takes 17 to 27 ps here as routed and a smaller lag is better left than
@@ -266,10 +283,16 @@ for {set round 0} {$round < 4} {incr round} {
   set delayed 0
   foreach net_name $rib_nets {
     if {$latest - [dict get $rib_latency $net_name] <= $rib_tolerance} continue
-    set rib_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
-    set input [get_pins -of_objects [sta::db_to_sta_inst $rib_buffer] -filter "direction == input"]
+    set rib_net [$block findNet $net_name]
+    set rib_buffer [[$rib_net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$rib_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sram_clock* [[$iterm getInst] getName]]} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
     lassign [$rib_buffer getLocation] x y
-    insert_buffer -buffer_cell $rib_delay_cell -load_pins $input -location [list [expr {[um $x] - $rib_delay_step * ($round + 1)}] [um $y]] \
+    insert_buffer -buffer_cell $rib_delay_cell -load_pins $loads -location [list [expr {[um $x] - $rib_delay_step * ($round + 1)}] [um $y]] \
       -buffer_name core_clock_rib_delay -net_name core_clock_rib_delay
     incr delayed
   }
