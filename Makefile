@@ -165,11 +165,13 @@ release-sums:
 
 # the whole chain to GDS and the views, then the sign-off command and the
 # project's own checks; all run, and any one's failure fails the target
+SIGNOFF_JOBS ?= 4
+
 signoff: kit synth final
 	status=0; \
 	if [ $(LEVEL) = vsu ]; then $(MAKE) release-sums || status=1; fi; \
 	$(MAKE) views || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(LEVEL_DIR)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks FINAL_DEF=$(LEVEL_DIR)/6_final.def || status=1; \
 	exit $$status

@@ -194,7 +194,7 @@ foreach net_name [dict keys $upper_spans] {
   set above [[$span_driver findITerm A] getNet]
   set above_driver [[$above getFirstOutput] getInst]
   lassign [$above_driver getLocation] x y
-  set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_inverter] core_clock_gates_$net_name]
+  set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_inverter] core_clock_gate_driver_$net_name]
   set gate_net [odb::dbNet_create $block core_clock_gates_$net_name]
   [$gate_driver findITerm A] connect $above
   [$gate_driver findITerm Y] connect $gate_net
@@ -364,8 +364,9 @@ report_clock_latency -clock core_clk -scenes slow
 report_clock_skew -clock core_clk -scenes slow
 report_scenes
 
-# repair at the slow and fast corners
-repair_design
+# repair at the slow and fast corners; the sign-off extraction put a few
+# slews 4% above what the router's estimate gave, so slews keep a margin
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 pad_listed_masters

@@ -15,9 +15,10 @@ global_route -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt -verbo
 estimate_parasitics -global_routing
 report_scenes
 
-# repair on the global routes at the slow and fast corners
+# repair on the global routes at the slow and fast corners, slews and
+# capacitances with a margin against the sign-off extraction
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 pad_listed_masters
