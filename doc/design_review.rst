@@ -5,8 +5,9 @@ The plan was reviewed against the specification by working concrete cases
 through it, and the table keeps each fault found, its fix and the test or run
 that covers it. Rows R1 to R12 come from the review of the plan, rows C1
 to C4 from a second review of the refined architecture, rows D1 to D8
-from the closure of the routed layout, and rows X1 to X3 from the review of
-the plan of the four-lane derivative ``vsu_x4``.
+from the closure of the routed layout, rows X1 to X3 from the review of the
+plan of the four-lane derivative ``vsu_x4``, and row X4 from its integration
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,14 @@ the plan of the four-lane derivative ``vsu_x4``.
        signoff-e (``runs/vsu_release_1.0.sha256``) and fails on a difference.
      - release-sums in ``make signoff``, seen to fail on a die 0.54 um wider
        and on a missing netlist (Own checks record)
+   * - X4
+     - A chip route over an FN copy of ``vsu_x4`` on a reserved M7 track:
+       mirrored, the block's reserved M7 centres land 44 nm off the
+       platform's 64 nm track grid, because the block width less twice
+       1.104 um (477.42 um) is not a whole number of 0.256 um periods. On
+       ``vsu`` it is (460.032 um).
+     - minor
+     - None in this release. The integration notes allow chip routing over
+       N copies of ``vsu_x4`` only, and give the outline that would restore
+       the property (8,904 sites, within the die area goal).
+     - Integration notes (The four-lane derivative vsu_x4)

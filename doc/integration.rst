@@ -566,6 +566,96 @@ blocked. The FF model compared with the flat block at SS failed, up to
 with three warnings. A copy of the routed layout with one M6 wire added on a
 reserved track gave a rule report count of 1 at that place.
 
+The four-lane derivative vsu_x4
+-------------------------------
+
+``vsu_x4`` is the same block with four lanes, for a die whose floorplan gives
+each unit the larger outline. Its cell is also named ``vsu``, with the same
+ports, clocks, modes, resets, scan chains and registers, so a die carries
+one of the two levels, not both. Its figures come from run signoff-x4-a
+(layout route-x4-e, commit 78a87ec) and the views that ``make LEVEL=vsu_x4
+views`` wrote from it, unless they name another run.
+
+What is the same as ``vsu``: the ports and their budgets, the pin order by
+edge and the pin layers, the orientations N and FN with the east edge for
+abutment, the supply pin pattern (M9 pairs of 1.6 um straps about 20.5 um
+apart, VSS west of VDD), the reserved tracks (one M6 and one M7 track in four,
+from 1.104 um, 32 nm wide), the 2.5% share of the supply for the block's
+static drop, the clock and reset conventions, the 30 ps window at the port
+registers, the scan conditions and the conventions of the timing models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``vsu``
+     - ``vsu_x4``
+   * - die
+     - 462.24 x 117.72 um, 54,414.9 um2
+     - 479.628 x 122.04 um, 58,533.8 um2
+   * - core, inset 1.08 um
+     - 460.08 x 115.56 um
+     - 477.468 x 119.88 um
+   * - sixteen copies
+     - 0.871 mm2
+     - 0.937 mm2
+   * - south pins: read manager 0, write, read manager 1 (x, um)
+     - 29.42 to 218.65, 219.00 to 270.78, 271.12 to 460.38
+     - 30.32 to 227.05, 227.42 to 281.00, 281.39 to 478.09
+   * - north pins: descriptor, completion (x, um)
+     - 221.05 to 267.90, 268.09 to 268.81
+     - 229.45 to 278.08, 278.27 to 279.04
+   * - west pins: AHB-Lite, clocks and resets, scan (y, um)
+     - 1.36 to 54.59, 57.37 to 60.35, 63.66 to 115.86
+     - 1.40 to 56.70, 59.53 to 62.51, 65.82 to 120.34
+   * - M9 supply straps a net, left edges (um)
+     - 23; VSS 1.28 + 20.56 k, VDD 3.88 + 20.56 k
+     - 24; VSS 1.28 + 20.48 k, VDD 3.88 + 20.48 k (k = 0 to 23)
+   * - M8 straps inside (centres, y um)
+     - every 10 um, VSS 5.08 + 20 k, VDD 15.08 + 20 k
+     - every 10 um, VSS 9.48 + 20 k, VDD 19.48 + 20 k
+   * - reserved tracks
+     - M6 456, M7 1,802
+     - M6 473 (up to y = 121.936), M7 1,870 (up to x = 479.568)
+   * - workload power at TT (estimate)
+     - 123.7 mW, 177 mA a rail
+     - X4_POWER
+   * - block's static IR drop
+     - 1.97% VDD, 1.80% VSS (13.8, 12.6 mV)
+     - X4_IR
+   * - ``core_clk`` mean arrival at the registers, SS, TT, FF (ps)
+     - 264.7, 216.6, 192.8
+     - X4_LATENCY
+   * - ``fabric_clk`` mean arrival, SS, TT, FF (ps)
+     - 69.5, 55.6, 48.7
+     - X4_FABRIC_LATENCY
+   * - port registers from the ``core_clk`` mean at SS
+     - at most 17.5 ps
+     - X4_PORT_SPREAD
+   * - cells (synthesized, placed, routed)
+     - 66,278, 72,495, 78,988
+     - 78,789, 85,700, 92,490
+   * - hold at FF, scan inputs
+     - +4.4 ps (``scan_in[2]``)
+     - X4_HOLD
+   * - timing models
+     - ``vsu_SS.lib`` and the like, area 54,414.9 um2
+     - the same names in ``build/vsu_x4/views``, area 58,533.8 um2
+
+The M8 straps of ``vsu_x4`` start 4.4 um higher than those of ``vsu``, so that
+each net has two straps over the write buffer regfiles, which both draw
+current in every cycle with four lanes. The LEF shows them as obstructions as
+on ``vsu``.
+
+In the FN orientation the reserved M7 tracks of ``vsu_x4`` do not land on the
+chip's tracks. Mirrored, a centre at x = 1.104 + 0.256 k goes to
+478.524 - 0.256 k, and the block width less twice 1.104 um (477.42 um) is not
+a whole number of 0.256 um periods, nor of the platform's 64 nm track pitch
+(it leaves 44 nm). Chip routing may therefore cross only the copies placed N.
+A core of 8,904 sites (die 482.976 um wide, 58,942 um2, 45.5% at the start)
+would restore the property, and is left for a later revision of the outline.
+
 Estimates
 ---------
 

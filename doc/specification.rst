@@ -52,6 +52,12 @@ placed with setup repair after global placement.
      - 16,450
      - 72,495
      - +38.5 ps
+   * - 4, ``vsu_x4``
+     - place-x4-a
+     - 78,789
+     - 17,801
+     - 85,700
+     - +32.3 ps
 
 The unit is built with 2 lanes, so its peak is 2 results per cycle and the
 workload must sustain 1.8. A lane costs about 6,300 cells after synthesis and
@@ -60,6 +66,13 @@ the stream buffers' windows and rotators, the control bit vector path and the
 top level. Most of the unit lies in the read ports, buffers and queues that do
 not scale with the lanes (see Area and outline). The 4-lane unit also places
 in the frozen outline of the 2-lane one, at 49.3% starting utilization.
+
+The derivative level ``vsu_x4`` is the same RTL with ``LANES`` = 4, built from
+a copy of the package that the build writes, so that no source differs
+between the levels. Its peak is 4 results per cycle and its workload must
+sustain 3.6. It has an outline of its own (see Outline of vsu_x4), because
+four lanes start at 49.3% in the outline of ``vsu``, above the 46% that the
+outline is set for.
 
 An element group is the set of elements that issue together, and every group
 writes exactly one write buffer location in one cycle. With 4 lanes a group is
@@ -633,6 +646,102 @@ the R holding registers, skid buffers and address FIFOs of the ports and in the
 window, operand, poison and holding registers of the buffers. The lanes take
 15%, so the count is set by the memory side of the unit far more than by
 ``LANES``.
+
+Outline of vsu_x4
+~~~~~~~~~~~~~~~~~
+
+The outline of ``vsu_x4`` comes from the same rule, applied to its
+scan-mapped netlist: 14,069 um2 of cells with scan flops and padding and the
+12,148.8 um2 of macros at 46% of a 4:1 core, with the rows moved to the count
+that puts the macro pins on the M4 tracks. Its core is 8,842 sites by 444
+rows, 477.47 x 119.88 um, inside a die of 479.628 x 122.04 um (58,533.8 um2,
+7.6% more than ``vsu``), and the floorplan fills 45.8% of it. The outline is
+frozen for this level as that of ``vsu`` is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Cells synthesized
+     - Cells placed
+     - Cells routed
+   * - ``vsu`` (route-lanes2-e)
+     - 66,278
+     - 72,495
+     - 78,988
+   * - ``vsu_x4`` (route-x4-f)
+     - 78,789
+     - 85,700
+     - 92,490
+
+Both lie under the ceiling of 100,000 cells. The synthesized cells of
+``vsu_x4`` by unit (run units-x4, grouped as for ``vsu`` above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share of cells
+   * - lanes (4)
+     - 20,346
+     - 2,280
+     - 25.8%
+   * - stream buffers (2)
+     - 14,349
+     - 3,456
+     - 18.2%
+   * - read ports (2)
+     - 12,179
+     - 4,080
+     - 15.5%
+   * - sequencer
+     - 6,341
+     - 1,572
+     - 8.0%
+   * - descriptor queue
+     - 4,275
+     - 1,301
+     - 5.4%
+   * - control bit vector streamer, buffer and pipe
+     - 4,205
+     - 1,274
+     - 5.3%
+   * - read streamers (2)
+     - 3,816
+     - 1,104
+     - 4.8%
+   * - write planner
+     - 3,742
+     - 1,384
+     - 4.7%
+   * - write buffer and gather
+     - 2,476
+     - 788
+     - 3.1%
+   * - completion
+     - 1,868
+     - 257
+     - 2.4%
+   * - AHB-Lite registers, crossings and synchronizers
+     - 810
+     - 305
+     - 1.0%
+   * - top level
+     - 4,382
+     - 0
+     - 5.6%
+   * - total
+     - 78,789
+     - 17,801
+     - 100%
+
+Two more lanes add 10,149 cells in the lanes and 1,707 in the stream
+buffers' windows and operand registers, and the lanes then take a quarter of
+the unit.
 
 Placement
 ~~~~~~~~~

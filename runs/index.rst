@@ -180,3 +180,113 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - 24,265
      - 78,988 and 3,364 taps
      - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, 30 checks, record 19 of 19)
+   * - function-x4-a
+     - 4901d76 (inputs), working tree after 611687a
+     - bench, coverage and mutants at four lanes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Function at four lanes <function_x4.rst>`_
+   * - place-x4-a
+     - 2ad0237 with the vsu_x4 floorplan of 405c946
+     - placement of ``vsu_x4``
+     - +32.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,394
+     - 85,700 and 3,683 taps
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - place-x4-region
+     - working tree after 2ad0237, not committed
+     - placement with the lane flops in a region
+     - -128.8
+     - -574
+     - not run
+     - not run
+     - not run
+     - not read
+     - 88,042
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-a
+     - working tree after 2ad0237 (flow of 405c946 without its clock changes)
+     - routed, filled, GDS, own checks, ir check
+     - +11.8 after the ECO
+     - 0
+     - +3.8 at FF
+     - 0 at the end of global route
+     - 0
+     - not read
+     - 92,185 standard cells
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-b
+     - 405c946
+     - routed, own checks
+     - +12.6 after the ECO
+     - 0
+     - +6.1 at FF
+     - 0 at the end of global route
+     - 0
+     - not read
+     - 92,621 standard cells
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-c
+     - working tree after 405c946
+     - stopped after the trunks routed
+     - not run
+     - not run
+     - not run
+     - 0 at the end of global route
+     - not run
+     - not read
+     - not read
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-d
+     - 2522cc8
+     - routed, own checks, ir check
+     - +22.0 after the ECO
+     - 0
+     - not read
+     - 0 at the end of global route
+     - 0
+     - not read
+     - 93,381 standard cells
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-e
+     - 78a87ec
+     - routed, own checks
+     - +21.0 after the ECO
+     - 0
+     - +3.2 at FF
+     - 0 at the end of global route
+     - 0
+     - not read
+     - 92,864 standard cells
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-f (signoff-x4-a)
+     - d2f7016
+     - routed, own checks; clean checkout: GDS, views, whole sign-off
+     - +4.4 after the ECO
+     - 0
+     - +1.6 at FF
+     - 0 at the end of global route
+     - 0
+     - not read
+     - 92,490 standard cells and 3,683 taps
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_, `Sign-off <signoff.rst>`_
+   * - signoff-f
+     - 4901d76, clean checkout
+     - ``vsu``: GDS, views, whole sign-off, own checks
+     - +22.5 sign-off
+     - 0 sign-off
+     - +4.4 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - 24,265
+     - 78,988 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, DEF and netlist equal to release 1.0)

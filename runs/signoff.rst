@@ -1,6 +1,43 @@
 Sign-off
 ========
 
+Run signoff-f (vsu, release 1.1)
+--------------------------------
+
+``make signoff`` ran for ``vsu`` from a clean checkout of commit 4901d76 with
+an empty build folder, which adds the level selection and the release sums
+to the build but changes no flow file of ``vsu``. It rebuilt synthesis and the
+layout, and the release sums check found the final DEF and netlist equal to
+those of signoff-e:
+
+.. code-block:: text
+
+   6_final.def: OK
+   6_final.v: OK
+   PASS release_sums: 6_final.def and 6_final.v equal those of release 1.0
+
+The views' rule report, equivalence of the routed netlist (``EQUIVALENT``,
+with ``scan_en`` held at 0), the whole sign-off command with ``--record`` and
+the own checks followed, and none printed a failure or a make error:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6621 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 146 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The recorded figures were written with the same values as those of signoff-e,
+so ``runs/signoff.csv`` did not change, and every figure of the run equals
+that of signoff-e: setup +22.5 ps at SS, hold +4.4 ps at FF, 1.97% and 1.80%
+of static drop, 123.7 mW, 1.955 results per cycle. The equivalence of the RTL
+again left 185 of 51,451 compare points to 20,000 random cycles. The own
+checks gave the figures of signoff-e too (insertion 322.8 ps, skew 39.3 ps,
+SRAM lead -12.0 to +41.5 ps, SLVT 4.3%, 45.78%, rule report 0, 0, 0, scan
+shift through 16 chains, reset check).
+
+
 Run signoff-e
 -------------
 

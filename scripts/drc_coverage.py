@@ -38,10 +38,44 @@ def window_of(path, pitch):
     return votes.most_common(1)[0][0]
 
 
+def macro_boxes(def_path, lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            if re.search(r"^\s*CLASS BLOCK", macro.group(2), re.M):
+                size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+                sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for component in re.finditer(r"^\s*- \S+ (\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\S+)", text, re.M):
+        if component.group(1) in sizes:
+            width, height = sizes[component.group(1)]
+            if component.group(4) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(component.group(2)) / units, int(component.group(3)) / units
+            boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        fail("%s places no macro of the LEF files" % def_path)
+    return boxes
+
+
+def mostly_covered(window, pitch, boxes):
+    x0, y0 = window[0] * pitch[0], window[1] * pitch[1]
+    x1, y1 = x0 + pitch[0], y0 + pitch[1]
+    area = 0.0
+    for box in boxes:
+        area += max(0.0, min(x1, box[2]) - max(x0, box[0])) * max(0.0, min(y1, box[3]) - max(y0, box[1]))
+    return area > 0.5 * pitch[0] * pitch[1]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", required=True)
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--def", dest="def_file", help="layout, to count the windows that lie mostly over macros")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the macros' sizes")
     parser.add_argument("runs", nargs="+", help="output folders of drc runs")
     args = parser.parse_args()
 
@@ -87,6 +121,14 @@ def main():
         print("   * - " + "\n     - ".join(str(cell) for cell in row))
     print()
     print("%s: %d of %d windows covered (%.1f%%)" % (args.name, len(covered), total, 100.0 * len(covered) / total))
+    if args.def_file:
+        boxes = macro_boxes(args.def_file, args.lef)
+        windows = [(i, j) for i in range(columns) for j in range(rows)]
+        over = [w for w in windows if mostly_covered(w, pitch, boxes)]
+        rest = [w for w in windows if w not in over]
+        print("%s: %d windows lie mostly over macros, %d of them covered; %d of the other %d covered (%.1f%%)"
+              % (args.name, len(over), len([w for w in over if w in covered]), len([w for w in rest if w in covered]),
+                 len(rest), 100.0 * len([w for w in rest if w in covered]) / len(rest)))
     print("markers by rule over all runs: " + (", ".join("%s %d" % item for item in sorted(markers.items())) or "none"))
 
 
