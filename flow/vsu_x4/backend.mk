@@ -1,5 +1,5 @@
 # The back end of vsu_x4: the scripts of vsu on its own build folder, which
-# layout.mk sets, with its own clock tree, routing and trunk scripts.
+# layout.mk sets, with its own clock tree, routing, trunk and ECO scripts.
 SHIFT_SDC ?= constraints/vsu_shift.sdc
 GDS_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS ?= $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
@@ -33,7 +33,7 @@ $(VSU_LAYOUT)/5_route.def: flow/vsu_x4/route.tcl flow/vsu_x4/trunks.tcl flow/vsu
 	test -s $@
 
 # repair rounds on the extracted routes
-$(VSU_LAYOUT)/6_eco.def: flow/vsu/eco.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
+$(VSU_LAYOUT)/6_eco.def: flow/vsu_x4/eco.tcl flow/vsu_x4/trunks.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/6_eco.log
 	test -s $@
