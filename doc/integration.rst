@@ -573,7 +573,7 @@ The four-lane derivative vsu_x4
 each unit the larger outline. Its cell is also named ``vsu``, with the same
 ports, clocks, modes, resets, scan chains and registers, so a die carries
 one of the two levels, not both. Its figures come from run signoff-x4-a
-(layout route-x4-e, commit 78a87ec) and the views that ``make LEVEL=vsu_x4
+(layout route-x4-h, commit 8c1e15c) and the views that ``make LEVEL=vsu_x4
 views`` wrote from it, unless they name another run.
 
 What is the same as ``vsu``: the ports and their budgets, the pin order by
@@ -626,13 +626,13 @@ registers, the scan conditions and the conventions of the timing models.
      - X4_IR
    * - ``core_clk`` mean arrival at the registers, SS, TT, FF (ps)
      - 264.7, 216.6, 192.8
-     - X4_LATENCY
+     - 259.9, 214.2, 191.3
    * - ``fabric_clk`` mean arrival, SS, TT, FF (ps)
      - 69.5, 55.6, 48.7
-     - X4_FABRIC_LATENCY
+     - 70.6, 55.5, 47.7
    * - port registers from the ``core_clk`` mean at SS
      - at most 17.5 ps
-     - X4_PORT_SPREAD
+     - at most 21.8 ps (253.1 to 281.7 ps over 1,716 registers)
    * - cells (synthesized, placed, routed)
      - 66,278, 72,495, 78,988
      - 78,789, 85,700, 92,490
@@ -642,11 +642,26 @@ registers, the scan conditions and the conventions of the timing models.
    * - timing models
      - ``vsu_SS.lib`` and the like, area 54,414.9 um2
      - the same names in ``build/vsu_x4/views``, area 58,533.8 um2
+   * - leakage at SS, TT and FF
+     - 2.875, 2.506, 2.486 mW
+     - 2.941, 2.514, 2.490 mW
 
 The M8 straps of ``vsu_x4`` start 4.4 um higher than those of ``vsu``, so that
 each net has two straps over the write buffer regfiles, which both draw
 current in every cycle with four lanes. The LEF shows them as obstructions as
 on ``vsu``.
+
+``make LEVEL=vsu_x4 views-readback`` read the views of ``vsu_x4`` as above.
+LEF and GDS are both 479.628 x 122.040 um with all 1,460 signal pins matched,
+24 M9 straps a net, and all 473 reserved M6 and 1,870 reserved M7 tracks
+open. The models are at most 0.1 ps more optimistic than the flat block at SS
+and at FF, with 26 (SS) and 27 (FF) of the 36 figures within 1 ps and the rest
+pessimistic by up to 20.1 ps (SS, hold of ``desc_data``) and 9.9 ps (FF).
+The SPEF leaves 35 drivers unannotated and none partly (18 on ``vsu``, all
+adder carry outputs that drive nothing; the 35 were not listed by name). Both
+SDCs read with 0 warnings and 0 errors. The read-backs were not made to fail
+again on bad inputs of this level; their failures on bad inputs are those
+recorded above for ``vsu``.
 
 In the FN orientation the reserved M7 tracks of ``vsu_x4`` do not land on the
 chip's tracks. Mirrored, a centre at x = 1.104 + 0.256 k goes to

@@ -819,6 +819,12 @@ a hierarchy, its drop from the M9 pins adds to the drop of the chip's grid down
 to those pins, so the 15.75 mV is shared between this block and the chip's
 grid, and the block's own measured drop sets what the chip's grid may use.
 
+``vsu_x4`` keeps this grid and its rules. With four lanes both write buffer
+regfiles draw current in every cycle, so its M8 straps start where each net
+gets two straps over the regfiles (the first VSS strap 2.1 um above their
+south edge); on the alternation of ``vsu`` one VSS strap fell over them, and
+the VSS drop of the first four-lane layout was 4.26%.
+
 Clock tree
 ----------
 
@@ -840,6 +846,14 @@ which the middle of three free tracks provides. An RVT trunk over 400 um with
 BUFx16f every 120 um estimates 354 ps before the root and gate, about 415 ps
 after, which misses 350 ps. Trunk and rib repeaters are therefore LVT or SLVT.
 They are few cells, well inside the limit of 35% SLVT cells.
+
+In ``vsu_x4`` the four lane clock gates hang on an inverter of their own from
+the trunk net above their span, which keeps their phase and clocks them a
+trunk stage earlier than the span would; as loads of the span net they
+stretched it across the lanes. The rib balance of ``vsu_x4`` puts its delay
+cells between a rib and its local tree, so the SRAM buffers on the rib are not
+delayed with the rib's registers, and it adds a cell only to a rib more than
+one cell (30 ps) behind the latest.
 
 Yield rules
 -----------

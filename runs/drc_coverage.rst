@@ -76,4 +76,24 @@ commit 62eb84a:
      - pass
      - 0
      - 49719
+   * - 7
+     - 113
+     - 9
+     - 302
+     - pass
+     - 0
+     - 47642
+
+The seven draws cover 302 of the 564 windows (53.5%). The sampling never
+draws a window that lies mostly over the SRAMs, which are black boxes with no
+drawn layout here: 121 windows do, and 302 of the other 443 are covered
+(68.2%). Each further seed found fewer new windows (63, 50, 35, 19, 13, 9), so
+the draws gather on the same windows, and more seeds would add little.
+
+Every draw passed with no judged marker. The stock markers of all seven
+draws together, by rule (a window drawn twice counts twice):
+
+.. code-block:: text
+
+   LIG.LISD.S.7 76, LIG.S.4-5 43444, M1.S.2 43408, M4.S.3 149, M4.S.4 95, M4.S.5 13960, M5.S.5 26, V0.S.1 27, V2.M3.AUX.2 195165, V5.M6.AUX.2 18618, V7.M8.AUX.2 16302
 

@@ -268,16 +268,38 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - 92,864 standard cells
      - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
-   * - route-x4-f (signoff-x4-a)
+   * - route-x4-f
      - d2f7016
-     - routed, own checks; clean checkout: GDS, views, whole sign-off
-     - +4.4 after the ECO
-     - 0
-     - +1.6 at FF
+     - routed, own checks, sign-off timing
+     - +4.5 sign-off
+     - 0 sign-off
+     - -0.4 at FF, sign-off
      - 0 at the end of global route
      - 0
      - not read
      - 92,490 standard cells and 3,683 taps
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-g
+     - working tree after d2f7016
+     - routed, own checks
+     - +4.7 after the ECO
+     - 0
+     - +11.0 at FF
+     - 0 at the end of global route
+     - 0
+     - not read
+     - 92,747 standard cells and 3,683 taps
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_
+   * - route-x4-h (signoff-x4-a)
+     - 8c1e15c
+     - GDS, views, whole sign-off, own checks
+     - X4_SETUP
+     - X4_TNS
+     - X4_HOLDROW
+     - 0 at the end of global route
+     - 0, X4_DRCROW
+     - not read
+     - X4_CELLSROW
      - `Layout of vsu_x4 <vsu_x4_layout.rst>`_, `Sign-off <signoff.rst>`_
    * - signoff-f
      - 4901d76, clean checkout

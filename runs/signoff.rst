@@ -1,6 +1,31 @@
 Sign-off
 ========
 
+Run signoff-x4-a (vsu_x4)
+-------------------------
+
+``make LEVEL=vsu_x4 THREADS=8 SIGNOFF_JOBS=10 signoff`` ran at commit
+8c1e15c on the working build, whose layout (route-x4-h) was already built, so
+it built the views, proved the routed netlist equal to the RTL (``EQUIVALENT``,
+``scan_en`` held at 0), ran the whole sign-off command with ``--record`` and
+then the own checks. It did not run from a clean checkout. A clean checkout
+of the same commit, built with an empty build folder to the final stage
+(``make LEVEL=vsu_x4 THREADS=8 final``, exit 0), gave every stage's DEF and
+the final netlist with the same sha256 as the working build, so the layout
+judged is the one that the committed files build.
+
+.. code-block:: text
+
+X4_SIGNOFF_LINES
+
+X4_SIGNOFF_PARA
+
+The project's own checks of the same run:
+
+.. code-block:: text
+
+X4_OWN_CHECKS
+
 Run signoff-f (vsu, release 1.1)
 --------------------------------
 

@@ -156,7 +156,18 @@ Routed trials
      - every own check passes: insertion 319.9 ps (296.4 ps register mean),
        skew 62.1 ps, SRAM lead +5.7 to +32.6 ps, SLVT 4.6%, rule report 0, 0,
        0; setup +4.4 ps (core_clk) and hold +1.6 ps at FF in the flow's
-       figures after the ECO; the layout of run signoff-x4-a
+       figures after the ECO; the sign-off timing (run timing-x4-f) missed
+       hold by 0.4 ps and slew by 2.6 ps, see below
+   * - route-x4-g
+     - an ECO stage of its own: a first round always runs, hold repaired to
+       5 ps, slews and capacitances 10% inside their limits
+     - hold +11.0 ps at FF, setup +4.7 ps in the flow's figures; 257 hold
+       buffers; the scan enable tree unchanged
+   * - route-x4-h
+     - the ECO lifts the constants on ``scan_en`` and ``test_mode`` while it
+       repairs slews
+     - 4 slew misses of the scan enable tree resized; hold +11.0 ps, setup
+       +4.6 ps in the flow's figures; the layout of run signoff-x4-a
 
 The trunk wiring of route-x4-a and route-x4-b lay on the net that feeds the
 four lane clock gates, at three places where it passed through the open pin
@@ -227,6 +238,29 @@ operand register into lane 2's multiplier (+4.4 ps), against +25.7 ps on
 route-x4-e where the lanes were clocked later; hold at FF is +1.6 ps in the
 flow's figures.
 
+The sign-off timing of route-x4-f (run timing-x4-f, ``--only
+parasitics,slack,electrical``) passed the parasitics and setup (+4.5 ps) and
+failed two items:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000413 ns (at least 0), scan_in[7] to u_cpl.tag_number[28]$_DFFE_PP_/SI; 2 of 37118 endpoints miss, by 0.00049 ns in all
+   fail slew/func/SS: 10 pins over; worst rebuffer1316/A 0.3226 ns (at most 0.32), rebuffer1313/A 0.3225 ns (at most 0.32)
+
+The flow had read hold there at +1.6 ps, and the ECO of ``vsu`` runs only on a
+miss, so the ECO of ``vsu_x4`` always runs a first round and repairs hold to
+5 ps (route-x4-g). The slew misses lie on the tree that repair built for
+``scan_en`` (an INVx1 driving nine inverters). Both modes' constraints hold
+``scan_en`` and ``test_mode`` constant, so the flow's timing gave those nets no
+slew at all (20.6 ps at ``rebuffer1316/A``, 0 at its driver's output) and no
+repair saw them, while sign-off checks them. The ECO of route-x4-h lifts the
+two constants while it repairs slews, which resized four cells of the tree:
+the flow then reads 242 ps at ``rebuffer1316/A``. The same tree exists in
+``vsu``, where sign-off found its slews within the limit.
+
 Builds are repeatable: every stage of route-x4-e had the same sha256 as the
-same stage of a clean build of its commit (78a87ec), and the GDS differed
-only in its date records.
+same stage of a clean build of its commit (78a87ec), and every stage of
+route-x4-h, from the floorplan to the final DEF and netlist, the same as a
+clean checkout of commit 8c1e15c built with an empty build folder (final DEF
+3cb954fd318cf423..., netlist e53fae48ab1444b8...). The GDS files of the two
+builds differ only in their date records (1,596 bytes, same length).
