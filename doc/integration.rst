@@ -620,10 +620,12 @@ registers, the scan conditions and the conventions of the timing models.
      - M6 473 (up to y = 121.936), M7 1,870 (up to x = 479.568)
    * - workload power at TT (estimate)
      - 123.7 mW, 177 mA a rail
-     - X4_POWER
+     - 133.4 mW, 191 mA a rail at 0.70 V, about 7.9 mA for each of the 24 straps
+       of a rail
    * - block's static IR drop
      - 1.97% VDD, 1.80% VSS (13.8, 12.6 mV)
-     - X4_IR
+     - 2.14% VDD (15.0 mV), 2.18% VSS (15.3 mV), both at
+       ``u_wr_buf.g_half[1]``
    * - ``core_clk`` mean arrival at the registers, SS, TT, FF (ps)
      - 264.7, 216.6, 192.8
      - 259.9, 214.2, 191.3
@@ -635,10 +637,11 @@ registers, the scan conditions and the conventions of the timing models.
      - at most 21.8 ps (253.1 to 281.7 ps over 1,716 registers)
    * - cells (synthesized, placed, routed)
      - 66,278, 72,495, 78,988
-     - 78,789, 85,700, 92,490
+     - 78,789, 85,700, 92,747
    * - hold at FF, scan inputs
      - +4.4 ps (``scan_in[2]``)
-     - X4_HOLD
+     - worst hold +6.4 ps at FF (regfile data pins), so the scan inputs
+       have at least that
    * - timing models
      - ``vsu_SS.lib`` and the like, area 54,414.9 um2
      - the same names in ``build/vsu_x4/views``, area 58,533.8 um2

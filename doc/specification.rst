@@ -670,10 +670,10 @@ frozen for this level as that of ``vsu`` is.
      - 66,278
      - 72,495
      - 78,988
-   * - ``vsu_x4`` (route-x4-f)
+   * - ``vsu_x4`` (route-x4-h)
      - 78,789
      - 85,700
-     - 92,490
+     - 92,747
 
 Both lie under the ceiling of 100,000 cells. The synthesized cells of
 ``vsu_x4`` by unit (run units-x4, grouped as for ``vsu`` above):

@@ -97,3 +97,56 @@ draws together, by rule (a window drawn twice counts twice):
 
    LIG.LISD.S.7 76, LIG.S.4-5 43444, M1.S.2 43408, M4.S.3 149, M4.S.4 95, M4.S.5 13960, M5.S.5 26, V0.S.1 27, V2.M3.AUX.2 195165, V5.M6.AUX.2 18618, V7.M8.AUX.2 16302
 
+vsu_x4
+------
+
+The first row is the draw of run signoff-x4-a on the GDS of route-x4-h in the
+working build; seeds 2 and 3 ran on the GDS of the clean checkout of the same
+commit, which has the same geometry and differs only in its date records:
+
+.. code-block:: text
+
+   signoff run signoff/vsu_x4.toml --only drc --seed N -j 3 --out build/signoff/vsu_x4-drc-N    (N = 2, 3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows drawn
+     - new
+     - covered
+     - drc
+     - judged markers
+     - stock markers
+   * - vsu_x4
+     - 125
+     - 125
+     - 125
+     - pass
+     - 0
+     - 51605
+   * - 2
+     - 125
+     - 74
+     - 199
+     - pass
+     - 0
+     - 50023
+   * - 3
+     - 125
+     - 53
+     - 252
+     - pass
+     - 0
+     - 51125
+
+The three draws cover 252 of the 624 windows (40.4%), and 244 of the 472 that
+do not lie mostly over the SRAMs (51.7%). That is short of most of the die:
+seeds 4 and 5 were started and stopped after about 30 of their 125 windows
+each, to land this work, and none of their windows is counted. Two earlier
+seeds on the GDS of route-x4-f, before its ECO, were stopped as well. Every
+finished draw passed with no judged marker. The stock markers, by rule:
+
+.. code-block:: text
+
+   GATE.S.1 22, LIG.LISD.S.7 18, LIG.S.4-5 19404, M1.S.2 19284, M4.S.3 98, M4.S.4 79, M4.S.5 8241, M5.S.5 14, V0.S.1 9, V2.M3.AUX.2 89564, V5.M6.AUX.2 8540, V7.M8.AUX.2 7480

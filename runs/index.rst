@@ -293,13 +293,13 @@ of the project's own checks was seen to fail on a bad input, as recorded in
    * - route-x4-h (signoff-x4-a)
      - 8c1e15c
      - GDS, views, whole sign-off, own checks
-     - X4_SETUP
-     - X4_TNS
-     - X4_HOLDROW
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
      - 0 at the end of global route
-     - 0, X4_DRCROW
+     - 0, and the sign-off DRC passes
      - not read
-     - X4_CELLSROW
+     - 92,747 and 3,683 taps
      - `Layout of vsu_x4 <vsu_x4_layout.rst>`_, `Sign-off <signoff.rst>`_
    * - signoff-f
      - 4901d76, clean checkout

@@ -16,3 +16,20 @@ vsu,setup_slack_ns,0.022465
 vsu,synth_cells,66278
 vsu,timed_endpoints,69864
 vsu,wire_length_um,644170
+vsu_x4,bench_cycles,5754
+vsu_x4,bench_lanes,4
+vsu_x4,bench_results_per_cycle,3.788
+vsu_x4,cell_area_um2,13810.4
+vsu_x4,core_area_um2,57238.9
+vsu_x4,die_area_um2,58533.8
+vsu_x4,excepted_endpoints,1148
+vsu_x4,exceptions,10
+vsu_x4,hold_slack_ns,0.006367
+vsu_x4,lane_efficiency,0.947
+vsu_x4,max_delays_ns,1
+vsu_x4,period_ns,1
+vsu_x4,power_mw,133.356
+vsu_x4,setup_slack_ns,0.004385
+vsu_x4,synth_cells,78789
+vsu_x4,timed_endpoints,75272
+vsu_x4,wire_length_um,751478

@@ -16,15 +16,70 @@ judged is the one that the committed files build.
 
 .. code-block:: text
 
-X4_SIGNOFF_LINES
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 111 s
+   PASS  size         2 of 2 items passed, 126 s
+   PASS  placement    4 of 4 items passed, 143 s
+   PASS  structure    7 of 7 items passed, 146 s
+   PASS  bench        16 of 16 items passed, 210 s
+   PASS  grid         7 of 7 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 322 s
+   PASS  equiv        6 of 6 items passed, 453 s
+   PASS  crossings    9 of 9 items passed, 486 s
+   PASS  lvs          7 of 7 items passed, 801 s
+   PASS  electrical   13 of 13 items passed, 820 s
+   PASS  parasitics   3 of 3 items passed, 823 s
+   PASS  slack        36 of 36 items passed, 832 s
+   PASS  corners      11 of 11 items passed, 832 s
+   PASS  macros       15 of 15 items passed, 1014 s
+   PASS  rtl          7 of 7 items passed, 1711 s
+   PASS  power        4 of 4 items passed, 1781 s
+   PASS  gatesim      24 of 24 items passed, 1985 s
+   PASS  ir           2 of 2 items passed, 2353 s
+   PASS  routing      6 of 6 items passed, 2442 s
+   PASS  mutants      2 of 2 items passed, 3032 s
+   PASS  drc          3 of 3 items passed, 3044 s
+   PASS  exceptions   3 of 3 items passed, 7366 s
+   PASS  clocks       16 of 16 items passed, 7368 s
+   PASS  constrained  19 of 19 items passed, 7368 s
+   PASS  sdc          23 of 23 items passed, 7370 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 183 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vsu_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-X4_SIGNOFF_PARA
+The worst setup path runs from a stream buffer 0 operand register into
+lane 2's multiplier at SS in the functional mode (+4.4 ps), and the worst hold
+path, in both modes, from the write gather into the data pins of a write
+buffer regfile at FF (+6.4 ps). The static drop is 2.14% on VDD (15.0 mV) and 2.18% on VSS (15.3 mV),
+both at the write buffer regfile ``u_wr_buf.g_half[1]``, and the workload's
+power 133.4 mW. The bench gave 3.788 results per cycle over 5,754 cycles
+(lane efficiency 0.947). The mutants check caught 29 of 30 and 18 of 20 in
+control logic, as on run function-x4-a, whose survivors are analysed in
+``runs/function_x4.rst``. Equivalence of the RTL left 376 of 55,504 compare
+points to random cycles. ``runs/signoff.csv`` now holds the 17 figures of
+``vsu_x4`` beside those of ``vsu``, so the record check had nothing to
+compare on this run. The sign-off command's clock check read the
+``core_clk`` register mean at 291.7 ps at SS.
 
 The project's own checks of the same run:
 
 .. code-block:: text
 
-X4_OWN_CHECKS
+   target         verdict  check              figure
+   clock-report   PASS     clock_insertion    insertion delay 319.9 ps max, 296.5 ps register mean on core_clk at SS (limit 350 ps)
+   clock-report   PASS     clock_skew         skew 62.1 ps over 17646 registers on core_clk at SS (limit 80 ps)
+   clock-report   PASS     clock_sram_lead    SRAM clock lead over the register mean 21.0 ps mean, 5.8 ps at u_stream_buf0.g_bank\[0\].g_part\[1\].u_sram.u_macro/clk to 32.7 ps at u_stream_buf1.g_bank\[1\].g_part\[2\].u_sram.u_macro/clk over 21 pins on core_clk at SS (15 +/- 35 ps)
+   vt-share       PASS     slvt_share         4.6% SLVT of 92747 standard cells (limit 35%), RVT 86.8%, LVT 8.6%
+   utilization    PASS     utilization        45.80% of the core in cells, padding and macros (target 46%, 45.0 to 47.0%)
+   utilization    PASS     aspect             3.983:1 core width over height (target 4:1, 3.92 to 4.08)
+   rule-report    PASS     rule_report        trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0); report in build/vsu_x4/rule_report.txt
+   scan-shift     PASS     scan_shift         200 bits through each of 16 chains of up to 1177 flops, 1377 shifts
+   reset-xcheck   PASS     reset_xcheck       no unknown control output in 665 core cycles after the resets, handshakes low and AHB ready at once on each reset
 
 Run signoff-f (vsu, release 1.1)
 --------------------------------
