@@ -164,14 +164,17 @@ release-sums:
 	fi
 
 # the whole chain to GDS and the views, then the sign-off command and the
-# project's own checks; all run, and any one's failure fails the target
+# project's own checks; all run, and any one's failure fails the target.
+# SIGNOFF_FLAGS=--release runs the release bars in place of recording the
+# figures: every check, and the figures compared with runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?= --record
 
 signoff: kit synth final
 	status=0; \
 	if [ $(LEVEL) = vsu ]; then $(MAKE) release-sums || status=1; fi; \
 	$(MAKE) views || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(LEVEL_DIR)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks FINAL_DEF=$(LEVEL_DIR)/6_final.def || status=1; \
 	exit $$status
