@@ -574,7 +574,9 @@ each unit the larger outline. Its cell is also named ``vsu``, with the same
 ports, clocks, modes, resets, scan chains and registers, so a die carries
 one of the two levels, not both. Its figures come from run signoff-x4-a
 (layout route-x4-h, commit 8c1e15c) and the views that ``make LEVEL=vsu_x4
-views`` wrote from it, unless they name another run.
+views`` wrote from it, unless they name another run. Release 1.1 (commit
+cbbb655) rebuilt the same layout from a clean checkout, and its sign-off
+(run signoff-x4-b) gave the same figures.
 
 What is the same as ``vsu``: the ports and their budgets, the pin order by
 edge and the pin layers, the orientations N and FN with the east edge for
@@ -672,7 +674,9 @@ chip's tracks. Mirrored, a centre at x = 1.104 + 0.256 k goes to
 a whole number of 0.256 um periods, nor of the platform's 64 nm track pitch
 (it leaves 44 nm). Chip routing may therefore cross only the copies placed N.
 A core of 8,904 sites (die 482.976 um wide, 58,942 um2, 45.5% at the start)
-would restore the property, and is left for a later revision of the outline.
+would restore the property, and is left for a later revision of the outline;
+a routed trial of it (route-x4-i) met the sign-off timing and drop, with one
+trunk wire below M6 still to fix.
 
 Estimates
 ---------

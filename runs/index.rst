@@ -312,3 +312,47 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - 24,265
      - 78,988 and 3,364 taps
      - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, DEF and netlist equal to release 1.0)
+   * - signoff-x4-b
+     - cbbb655, clean checkout
+     - ``vsu_x4``: GDS, views, whole sign-off with ``--record``, own checks
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - not read
+     - 92,747 and 3,683 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, DEF and netlist equal to route-x4-h)
+   * - release-1.1-x4
+     - cbbb655, clean checkout
+     - ``vsu_x4``: the release bars on the build of signoff-x4-b
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - not read
+     - 92,747 and 3,683 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, record 19 of 19)
+   * - release-1.1-vsu
+     - cbbb655, clean checkout
+     - ``vsu``: GDS, views, the release bars, own checks
+     - +22.5 sign-off
+     - 0 sign-off
+     - +4.4 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - not read
+     - 78,988 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, record 19 of 19, DEF and netlist equal to release 1.0)
+   * - route-x4-i (timing-x4-i)
+     - cbbb655 with ``runs/patches/route-x4-i.patch`` (8,904 sites), trial
+     - ``vsu_x4``: final layout, own checks, sign-off timing, grid, routing and IR
+     - +18.4 sign-off
+     - 0 sign-off
+     - +5.3 at FF, sign-off
+     - not read
+     - 0 in the routing check; DRC not run
+     - 13,796
+     - 92,622
+     - `Layout of vsu_x4 <vsu_x4_layout.rst>`_ (rule report 1, 0, 0; not adopted)

@@ -1,6 +1,156 @@
 Sign-off
 ========
 
+Release 1.1 was judged at commit cbbb655 by three runs: signoff-x4-b (the
+clean ``make signoff`` of ``vsu_x4`` with ``--record``), release-1.1-x4 and
+release-1.1-vsu (the release bars of each level). The three ran side by side
+on one machine, each in a checkout of its own, with DRC draws of ``vsu_x4``
+beside them (``runs/drc_coverage.rst``).
+
+Run signoff-x4-b (vsu_x4, clean checkout)
+-----------------------------------------
+
+``make LEVEL=vsu_x4 SIGNOFF_JOBS=8 signoff`` ran from a clean checkout of
+commit cbbb655 with an empty build folder, at first with
+``SIGNOFF_FLAGS="--record --release"``. That first call rebuilt synthesis and
+the layout, whose final DEF (``3cb954fd318cf423...``) and netlist
+(``e53fae48ab1444b8...``) have the sha256 of the layout judged in
+signoff-x4-a, built the views with the rule report at 0, 0, 0, proved the
+routed netlist equal to the RTL (``EQUIVALENT``, ``scan_en`` held at 0) and
+ran the own checks, all passing; the sign-off command itself refused the two
+flags together and ran nothing (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), so the make call
+failed. A second ``make LEVEL=vsu_x4 SIGNOFF_JOBS=4 signoff`` in the same
+checkout and build found every stage, the views and the equivalence proof up
+to date, and ran the sign-off command with ``--record`` and the own checks
+again; it printed no failure and no make error:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 113 s
+   PASS  design       14 of 14 items passed, 131 s
+   PASS  structure    7 of 7 items passed, 149 s
+   PASS  placement    4 of 4 items passed, 151 s
+   PASS  grid         7 of 7 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 560 s
+   PASS  lvs          7 of 7 items passed, 636 s
+   PASS  electrical   13 of 13 items passed, 1838 s
+   PASS  parasitics   3 of 3 items passed, 1846 s
+   PASS  slack        36 of 36 items passed, 1855 s
+   PASS  corners      11 of 11 items passed, 1855 s
+   PASS  crossings    9 of 9 items passed, 1869 s
+   PASS  coverage     3 of 3 items passed, 1926 s
+   PASS  bench        16 of 16 items passed, 2213 s
+   PASS  power        4 of 4 items passed, 2597 s
+   PASS  macros       15 of 15 items passed, 2785 s
+   PASS  ir           2 of 2 items passed, 3515 s
+   PASS  rtl          7 of 7 items passed, 3701 s
+   PASS  routing      6 of 6 items passed, 3936 s
+   PASS  gatesim      24 of 24 items passed, 5333 s
+   PASS  drc          3 of 3 items passed, 7242 s
+   PASS  exceptions   3 of 3 items passed, 7332 s
+   PASS  constrained  19 of 19 items passed, 7333 s
+   PASS  clocks       16 of 16 items passed, 7334 s
+   PASS  sdc          23 of 23 items passed, 7336 s
+   PASS  mutants      2 of 2 items passed, 7422 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 144 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vsu_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The recorded figures were written with the values of signoff-x4-a, so
+``runs/signoff.csv`` did not change, and every figure equals that of
+signoff-x4-a: setup +4.4 ps at SS, hold +6.4 ps at FF, 133.36 mW, 3.788
+results per cycle over 5,754 cycles (lane efficiency 0.947), 75,272 timed
+endpoints. The mutants check caught 29 of 30 and 18 of 20 in control logic
+(survivors 8, 91 and 102). The equivalence of the RTL again left 376 of
+55,504 compare points to 20,000 random cycles. The own checks gave the
+figures of signoff-x4-a:
+
+.. code-block:: text
+
+   target         verdict  check              figure
+   clock-report   PASS     clock_insertion    insertion delay 319.9 ps max, 296.5 ps register mean on core_clk at SS (limit 350 ps)
+   clock-report   PASS     clock_skew         skew 62.1 ps over 17646 registers on core_clk at SS (limit 80 ps)
+   clock-report   PASS     clock_sram_lead    SRAM clock lead over the register mean 21.0 ps mean, 5.8 ps at u_stream_buf0.g_bank\[0\].g_part\[1\].u_sram.u_macro/clk to 32.7 ps at u_stream_buf1.g_bank\[1\].g_part\[2\].u_sram.u_macro/clk over 21 pins on core_clk at SS (15 +/- 35 ps)
+   vt-share       PASS     slvt_share         4.6% SLVT of 92747 standard cells (limit 35%), RVT 86.8%, LVT 8.6%
+   utilization    PASS     utilization        45.80% of the core in cells, padding and macros (target 46%, 45.0 to 47.0%)
+   utilization    PASS     aspect             3.983:1 core width over height (target 4:1, 3.92 to 4.08)
+   rule-report    PASS     rule_report        trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0); report in build/vsu_x4/rule_report.txt
+   scan-shift     PASS     scan_shift         200 bits through each of 16 chains of up to 1177 flops, 1377 shifts
+   reset-xcheck   PASS     reset_xcheck       no unknown control output in 665 core cycles after the resets, handshakes low and AHB ready at once on each reset
+
+Run release-1.1-x4 (vsu_x4, release bars)
+-----------------------------------------
+
+``signoff run signoff/vsu_x4.toml --release -j 4`` ran on a second clean
+checkout of commit cbbb655, holding a copy of the build of signoff-x4-b (its
+sign-off folder left out), at the same time as signoff-x4-b:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 7286 s
+   PASS  constrained  19 of 19 items passed, 7286 s
+   PASS  clocks       16 of 16 items passed, 7287 s
+   PASS  sdc          23 of 23 items passed, 7288 s
+   PASS  drc          3 of 3 items passed, 7381 s
+   PASS  mutants      2 of 2 items passed, 7505 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 145 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsu_x4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in signoff-x4-b, and the record check found each
+figure within its bar of ``runs/signoff.csv``, with the same values.
+
+Run release-1.1-vsu (vsu, release bars)
+---------------------------------------
+
+``make LEVEL=vsu SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release signoff`` ran from a
+clean checkout of commit cbbb655 with an empty build folder (run alongside
+the runs of ``vsu_x4`` below, in a checkout of its own). It rebuilt synthesis
+and the layout, and the release sums check found the final DEF and netlist
+equal to those of release 1.0 (``006fe5113306dca7...`` for the DEF). The views'
+rule report (0, 0, 0), equivalence of the routed netlist (``EQUIVALENT``, with
+``scan_en`` held at 0), the whole sign-off command with the release bars and
+the own checks followed, and none printed a failure or a make error:
+
+.. code-block:: text
+
+   PASS release_sums: 6_final.def and 6_final.v equal those of release 1.0
+   PASS rule_report: trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0)
+   ...
+   PASS  exceptions   3 of 3 items passed, 6302 s
+   PASS  constrained  19 of 19 items passed, 6303 s
+   PASS  clocks       16 of 16 items passed, 6304 s
+   PASS  sdc          23 of 23 items passed, 6306 s
+   PASS  drc          3 of 3 items passed, 6359 s
+   PASS  mutants      2 of 2 items passed, 6533 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 167 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check of the command passed as well (lock, size, design,
+placement, structure, grid, crossings, lvs, equiv, electrical, parasitics,
+slack, corners, bench, rtl, coverage, routing, power, ir, macros, gatesim).
+The record check compared the run's 19 figures with ``runs/signoff.csv`` and
+found each within its bar; the figures equal those of signoff-e and
+signoff-f (setup +22.5 ps, hold +4.4 ps, 123.71 mW, 1.955 results per cycle,
+lane efficiency 0.9775). The mutants check caught 29 of 30 and 18 of 20 in
+control logic (survivors 7, 91 and 103). The equivalence of the RTL again
+left 185 of 51,451 compare points to 20,000 random cycles. The own checks gave
+the figures of signoff-e (insertion 322.8 ps, skew 39.3 ps, SRAM lead -12.0
+to +41.5 ps, SLVT 4.3%, 45.78%, rule report 0, 0, 0, scan shift through 16
+chains, reset check).
+
 Run signoff-x4-a (vsu_x4)
 -------------------------
 
