@@ -100,13 +100,18 @@ draws together, by rule (a window drawn twice counts twice):
 vsu_x4
 ------
 
-The first row is the draw of run signoff-x4-a on the GDS of route-x4-h in the
-working build; seeds 2 and 3 ran on the GDS of the clean checkout of the same
-commit, which has the same geometry and differs only in its date records:
+The GDS of release 1.1, rebuilt from a clean checkout of commit cbbb655 (run
+signoff-x4-b, the layout route-x4-h, final DEF and netlist equal by sha256 to
+those of signoff-x4-a). The first row is the draw of the whole sign-off run
+signoff-x4-b; seeds 2 to 8 ran in a second checkout of the same commit with a
+copy of that build, each with its own output folder, two to four side by
+side at 3 or 4 cores each:
 
 .. code-block:: text
 
-   signoff run signoff/vsu_x4.toml --only drc --seed N -j 3 --out build/signoff/vsu_x4-drc-N    (N = 2, 3)
+   signoff run signoff/vsu_x4.toml --only drc --seed N -j 4 --out build/signoff/vsu_x4-drc-N    (N = 2 to 8; 2, 4, 6 with -j 3)
+   python3 scripts/drc_coverage.py --name vsu_x4 --die 479.628 122.04 build/signoff/vsu_x4 build/signoff/vsu_x4-drc-N ... \
+     --def build/vsu_x4/6_final.def --lef build/kit/fakeram_256x64.lef build/kit/fakeram7_256x32.lef build/kit/fakeregfile_128x64.lef
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +144,51 @@ commit, which has the same geometry and differs only in its date records:
      - pass
      - 0
      - 51125
+   * - 4
+     - 125
+     - 39
+     - 291
+     - pass
+     - 0
+     - 49635
+   * - 5
+     - 125
+     - 23
+     - 314
+     - pass
+     - 0
+     - 51747
+   * - 6
+     - 125
+     - 15
+     - 329
+     - pass
+     - 0
+     - 48894
+   * - 7
+     - 125
+     - 8
+     - 337
+     - pass
+     - 0
+     - 50380
+   * - 8
+     - 125
+     - 8
+     - 345
+     - pass
+     - 0
+     - 48717
 
-The three draws cover 252 of the 624 windows (40.4%), and 244 of the 472 that
-do not lie mostly over the SRAMs (51.7%). That is short of most of the die:
-seeds 4 and 5 were started and stopped after about 30 of their 125 windows
-each, to land this work, and none of their windows is counted. Two earlier
-seeds on the GDS of route-x4-f, before its ECO, were stopped as well. Every
-finished draw passed with no judged marker. The stock markers, by rule:
+The eight draws cover 345 of the 624 windows (55.3%). 152 windows lie mostly
+over the SRAMs, and the sampling drew 11 of them; 334 of the other 472 are
+covered (70.8%). The new windows per seed fell from 74 to 8 (74, 53, 39, 23,
+15, 8, 8), so the draws gather on the same windows, as on ``vsu``, and more
+seeds would add little. Every draw passed with no judged marker. Seeds 2 and
+3 gave the same counts of new windows and markers as when they ran on the
+clean build of commit 8c1e15c. The stock markers of all eight draws
+together, by rule (a window drawn twice counts twice):
 
 .. code-block:: text
 
-   GATE.S.1 22, LIG.LISD.S.7 18, LIG.S.4-5 19404, M1.S.2 19284, M4.S.3 98, M4.S.4 79, M4.S.5 8241, M5.S.5 14, V0.S.1 9, V2.M3.AUX.2 89564, V5.M6.AUX.2 8540, V7.M8.AUX.2 7480
+   GATE.S.1 66, LIG.LISD.S.7 72, LIG.S.4-5 51146, M1.S.2 51038, M4.S.3 292, M4.S.4 229, M4.S.5 21175, M5.S.5 38, V0.S.1 31, V2.M3.AUX.2 236284, V5.M6.AUX.2 22287, V7.M8.AUX.2 19468
