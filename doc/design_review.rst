@@ -245,7 +245,10 @@ notes.
        1.104 um (477.42 um) is not a whole number of 0.256 um periods. On
        ``vsu`` it is (460.032 um).
      - minor
-     - None in this release. The integration notes allow chip routing over
+     - None in release 1.1. The integration notes allow chip routing over
        N copies of ``vsu_x4`` only, and give the outline that would restore
-       the property (8,904 sites, within the die area goal).
-     - Integration notes (The four-lane derivative vsu_x4)
+       the property (8,904 sites, within the die area goal). A routed trial
+       of that outline (route-x4-i) met sign-off timing and drop, with one
+       trunk wire below M6 left to fix.
+     - Integration notes (The four-lane derivative vsu_x4); trial
+       route-x4-i in the layout record of ``vsu_x4``

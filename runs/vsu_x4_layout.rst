@@ -264,3 +264,66 @@ route-x4-h, from the floorplan to the final DEF and netlist, the same as a
 clean checkout of commit 8c1e15c built with an empty build folder (final DEF
 3cb954fd318cf423..., netlist e53fae48ab1444b8...). The GDS files of the two
 builds differ only in their date records (1,596 bytes, same length).
+
+Trial of the wider outline (route-x4-i)
+---------------------------------------
+
+Design review X4 found that the reserved M7 tracks of an FN copy miss the
+chip's track grid, and that a core of 8,904 sites would restore the property
+(the block width less twice 1.104 um is then 480.768 um, 1,878 periods of
+0.256 um). Route-x4-i is that outline, built to the final layout as a trial
+and not adopted in release 1.1: a clean checkout of commit cbbb655 with
+``runs/patches/route-x4-i.patch`` applied (the frozen site count 8,842 ->
+8,904 and the layout check's outline 479.628 -> 482.976 um, nothing else),
+then ``make LEVEL=vsu_x4 THREADS=8 final`` (19 minutes), the project's own
+checks, and ``signoff run signoff/vsu_x4.toml --only
+parasitics,slack,electrical,corners,ir,grid,goals,placement,routing -j 8``
+(run timing-x4-i). The property itself was taken from the arithmetic above;
+the views of the trial were not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-x4-h (release 1.1)
+     - route-x4-i (8,904 sites)
+   * - die, utilization at the start
+     - 479.628 x 122.04 um (58,534 um2), 45.80%
+     - 482.976 x 122.04 um (58,942 um2), 45.49%
+   * - sign-off setup at SS
+     - +4.4 ps (stream buffer 0 operand into lane 2)
+     - +18.4 ps (the fabric reset into its synchronizer, a max-delay path)
+   * - sign-off hold at FF
+     - +6.4 ps (write gather into the regfile data pins)
+     - +5.3 ps (a lane 3 register into a stream buffer 1 scan input)
+   * - static drop, VDD / VSS
+     - 2.14% / 2.18%
+     - 2.21% (15.5 mV) / 2.07% (14.5 mV), at ``u_wr_buf.g_half[1]``
+   * - insertion, register mean, skew
+     - 319.9, 296.5, 62.1 ps
+     - 313.0, 293.5, 60.7 ps
+   * - SRAM lead
+     - +5.8 to +32.7 ps, mean 21.0
+     - +3.4 to +32.0 ps, mean 16.2
+   * - SLVT share, cells
+     - 4.6% of 92,747
+     - 6.5% of 92,622
+   * - rule report
+     - 0, 0, 0 on 94 trunk nets
+     - 1, 0, 0 on 82 trunk nets
+   * - flow after the ECO: setup, hold at FF
+     - +4.6, +11.0 ps
+     - +27.3 (core_clk), +18.6 (max-delay paths), +11.4 ps
+
+The sign-off checks run passed (placement, grid, parasitics, electrical,
+slack, corners, routing, ir); goals passed the die area and failed only
+because the run measured no bench figures, whose check was not run. The own
+checks passed but for the rule report, which found one piece of trunk wiring
+below M6: 0.63 um of M3 on ``clknet_1_0__f_core_clock_trunk_east_east_west5181``.
+The rib balance gave delay cells to two ribs here against three on
+route-x4-h, which accounts for the 82 trunk nets against 94; the cause of the
+M3 piece was not looked into. The wider core gives the operand paths more
+room, so setup improved by 14 ps, while the worst hold moved to a scan
+input. Before this outline can replace the release, the trunk piece needs a
+fix at its cause, and the level a whole sign-off, its views and the DRC
+draws again.
