@@ -145,22 +145,26 @@ test: model-selftest units
 
 test-level: $(LANES_PACKAGE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL)-ci
-	$(MAKE) kit synth place check-layout early
+	$(MAKE) kit synth place check-layout early placement-check-placed
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 
-# Release 1.0 stays as built: the rebuilt final DEF and netlist of vsu carry
-# the sums of its signed-off run (route-lanes2-e, run signoff-e), and any
-# difference fails. The sums file is written once, from that run's build.
-RELEASE_SUMS := runs/vsu_release_1.0.sha256
+# Each level stays as released: the rebuilt final DEF and netlist of vsu carry
+# the sums of release 1.0 (route-lanes2-e, run signoff-e), those of vsu_x4 the
+# sums of release 1.1 (route-x4-h, run signoff-x4-b), and any difference
+# fails. A sums file is written once, from its release run's build.
+RELEASE_SUMS_vsu := runs/vsu_release_1.0.sha256
+RELEASE_SUMS_vsu_x4 := runs/vsu_x4_release_1.1.sha256
+RELEASE_NAME_vsu := release 1.0
+RELEASE_NAME_vsu_x4 := release 1.1
+RELEASE_SUMS ?= $(RELEASE_SUMS_$(LEVEL))
 
 .PHONY: release-sums
 release-sums:
-	@test "$(LEVEL)" = vsu || { echo "FAIL release_sums: only vsu has released sums"; exit 1; }
 	@test -s $(RELEASE_SUMS) || { echo "FAIL release_sums: $(RELEASE_SUMS) is missing"; exit 1; }
 	@if (cd $(LEVEL_DIR) && sha256sum --check --strict $(abspath $(RELEASE_SUMS))); then \
-	  echo "PASS release_sums: 6_final.def and 6_final.v equal those of release 1.0"; \
+	  echo "PASS release_sums: 6_final.def and 6_final.v of $(LEVEL) equal those of $(RELEASE_NAME_$(LEVEL))"; \
 	else \
-	  echo "FAIL release_sums: the rebuilt vsu differs from release 1.0"; exit 1; \
+	  echo "FAIL release_sums: the rebuilt $(LEVEL) differs from $(RELEASE_NAME_$(LEVEL))"; exit 1; \
 	fi
 
 # the whole chain to GDS and the views, then the sign-off command and the
@@ -172,7 +176,7 @@ SIGNOFF_FLAGS ?= --record
 
 signoff: kit synth final
 	status=0; \
-	if [ $(LEVEL) = vsu ]; then $(MAKE) release-sums || status=1; fi; \
+	$(MAKE) release-sums || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(LEVEL_DIR)/6_final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
