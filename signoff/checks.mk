@@ -5,7 +5,7 @@ include tools/scan.mk tools/xcheck.mk
 
 OWN_CHECKS_DIR := $(LEVEL_DIR)/own_checks
 OWN_CHECKS_SUMMARY := $(LEVEL_DIR)/own_checks.txt
-OWN_CHECKS := clock-report vt-share utilization rule-report scan-shift reset-xcheck
+OWN_CHECKS := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check
 
 # layouts judged; the starting utilization is that of the floorplan
 FINAL_DEF ?= $(LEVEL_DIR)/6_final.def
@@ -22,7 +22,7 @@ define require
 	@test -s $(1) || { echo "FAIL $(2): $(1) is missing, so the $(3) stage has not been built"; exit 1; }
 endef
 
-.PHONY: own-checks clock-report vt-share utilization rule-report
+.PHONY: own-checks clock-report vt-share utilization rule-report placement-check placement-check-placed
 
 clock-report: | $(KIT_OUTPUTS)
 	$(call require,$(CLOCK_DEF),clock_tree,routed layout)
@@ -44,6 +44,37 @@ utilization: | $(KIT_OUTPUTS)
 rule-report: | $(KIT_OUTPUTS)
 	$(call require,$(RULES_DEF),rule_report,routed layout)
 	python3 scripts/rule_report.py --def $(RULES_DEF) --lef $(KIT_LEFS) --padded $(KIT_DIR)/padded_masters.txt --report $(RULE_REPORT)
+
+# Copies of either level go into a chip in N only, with the origin on the grid
+# below. It puts every signal pin and reserved track on the platform's tracks
+# (0.576 by 0.192 um) and the block on the chip's sites and rows (0.054 by 0.270 um).
+PLACEMENT_GRID_NM ?= 1728 8640
+PLACEMENT_ORIENTATIONS ?= N
+PLACEMENT_CHECK = python3 scripts/placement_check.py --tech-lef $(TECH_LEF) \
+  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+  --grid $(PLACEMENT_GRID_NM) --orientations $(PLACEMENT_ORIENTATIONS)
+
+placement-check: | $(KIT_OUTPUTS)
+	$(call require,$(VIEWS)/vsu.lef,placement_grid,views)
+	$(PLACEMENT_CHECK) --lef $(VIEWS)/vsu.lef --reserved $(VIEWS)/reserved_tracks.txt
+
+views-readback: placement-check
+
+# Pins and reserved tracks are fixed at the floorplan, so the same check runs
+# on an abstract of the placed layout, written by the views' own script.
+PLACED_ABSTRACT = $(VSU_LAYOUT)/placed_abstract
+
+$(PLACED_ABSTRACT)/views/vsu.lef: flow/vsu/abstract.tcl scripts/open_reserved_tracks.py \
+    $(VSU_LAYOUT)/3_place.def | $(KIT_OUTPUTS)
+	mkdir -p $(PLACED_ABSTRACT)/views
+	ln -sfn $(abspath $(VSU_LAYOUT)/3_place.def) $(PLACED_ABSTRACT)/6_final.def
+	$(LAYOUT_ENV) BUILD_DIR=$(CURDIR)/$(PLACED_ABSTRACT) $(LAYOUT) -exit flow/vsu/abstract.tcl \
+	  > $(PLACED_ABSTRACT)/abstract.log 2>&1 || { tail -n 20 $(PLACED_ABSTRACT)/abstract.log; exit 1; }
+	python3 scripts/open_reserved_tracks.py $(PLACED_ABSTRACT)/views/vsu.abstract.lef \
+	  $(PLACED_ABSTRACT)/views/reserved_tracks.txt $@
+
+placement-check-placed: $(PLACED_ABSTRACT)/views/vsu.lef
+	$(PLACEMENT_CHECK) --lef $< --reserved $(PLACED_ABSTRACT)/views/reserved_tracks.txt
 
 # every check runs, failed or not, and the table keeps each verdict line
 own-checks:
