@@ -6,8 +6,9 @@ through it, and the table keeps each fault found, its fix and the test or run
 that covers it. Rows R1 to R12 come from the review of the plan, rows C1
 to C4 from a second review of the refined architecture, rows D1 to D8
 from the closure of the routed layout, rows X1 to X3 from the review of the
-plan of the four-lane derivative ``vsu_x4``, and row X4 from its integration
-notes.
+plan of the four-lane derivative ``vsu_x4``, row X4 from its integration
+notes, and rows Y1 to Y5 from the review of the placement rules of release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -240,15 +241,61 @@ notes.
        and on a missing netlist (Own checks record)
    * - X4
      - A chip route over an FN copy of ``vsu_x4`` on a reserved M7 track:
-       mirrored, the block's reserved M7 centres land 44 nm off the
-       platform's 64 nm track grid, because the block width less twice
-       1.104 um (477.42 um) is not a whole number of 0.256 um periods. On
-       ``vsu`` it is (460.032 um).
+       mirrored, the block's reserved M7 centres land 20 nm from the nearest
+       platform M7 track, because the block width less twice 1.104 um
+       (477.42 um) is not a whole number of 0.256 um periods.
      - minor
-     - None in release 1.1. The integration notes allow chip routing over
-       N copies of ``vsu_x4`` only, and give the outline that would restore
-       the property (8,904 sites, within the die area goal). A routed trial
-       of that outline (route-x4-i) met sign-off timing and drop, with one
-       trunk wire below M6 left to fix.
-     - Integration notes (The four-lane derivative vsu_x4); trial
-       route-x4-i in the layout record of ``vsu_x4``
+     - Release 1.1 allowed chip routing over N copies of ``vsu_x4`` only and
+       named a core of 8,904 sites as the fix. That outline is not a fix:
+       it moves only the phase of the mirrored M7 tracks, and the M3 and M5
+       pins of a mirrored copy of either level stay off track at every
+       position and width (Y3). Release 1.2 places both levels N only and
+       keeps the outline at 8,842 sites. The routed trial of the wider
+       outline (route-x4-i) stays in the layout record as a record, with its
+       claim withdrawn.
+     - placement check (fails for FN, Own checks record), Integration notes
+       (Placement rules)
+   * - Y1
+     - An N copy and an FN copy abutted east edge to east edge, as the notes
+       of release 1.1 allowed: ``vsu`` is 462.24 um wide, 32 nm past a
+       multiple of 64 nm, so the two cannot both keep the 64 nm origin rule
+       with their tracks on the chip's.
+     - serious
+     - No copy abuts another, and every copy is placed N.
+     - Integration notes (Outline and placement), placement check of the
+       views
+   * - Y2
+     - The sums check holds the final DEF and netlist only, so a change to
+       shared flow code could change the views of ``vsu`` unseen.
+     - serious
+     - The flow files of both levels stay as released in release 1.2. A later
+       change to the view scripts first takes sums of every view of a clean
+       build and holds the rebuild to them.
+     - release-sums in ``make signoff`` of both levels, unchanged flow files
+       (``git diff`` of ``flow/`` against release 1.1 is empty)
+   * - Y3
+     - The pins and reserved tracks of an FN copy cannot all lie on the
+       chip's tracks at any position or width (R = 18 mod 36 nm for M3,
+       24 mod 48 for M5, 32 mod 64 for M7 disagree), and in N a 64 nm origin
+       leaves the M3, M4 and M5 pins off track.
+     - serious
+     - N only for both levels, with the origin on 1.728 um by 8.64 um (the
+       576 by 192 nm track grid with the chip's sites and rows). The LEF has
+       no SYMMETRY statement, which allows N only. The wider outline of
+       ``vsu_x4`` is withdrawn.
+     - placement check, passing on the views of both levels and seen to fail
+       on 64 nm origins and in FN (Own checks record)
+   * - Y4
+     - The plan's condition for a revised ``vsu_x4`` outline to keep the
+       mirrored M7 tracks in phase was stated as n = 8 (mod 128) sites; it is
+       54 n = 48 (mod 256), that is n = 72 (mod 128).
+     - serious
+     - Moot, since the outline stays. A later outline rule is derived from
+       the track offsets and checked on the LEF.
+     - placement check
+   * - Y5
+     - The sign-off lock held ``tb/``, so adding the check for control
+       survivor 91 to the testbench would fail the lock check.
+     - serious
+     - The lock holds the two limits files only.
+     - lock check in CI (``make test``) and in both sign-off runs

@@ -38,29 +38,132 @@ one set of timing models.
      - 460.08 x 115.56 um
    * - sixteen copies
      - 0.871 mm2
-   * - orientations
-     - N, and FN (mirrored about the vertical axis)
+   * - orientation
+     - N only
    * - placement grid
-     - origin on a multiple of 64 nm in x and y, so that the block's M6 and
-       M7 tracks, 16 nm + 64 nm k from its origin as on the platform, fall on
-       the chip's
+     - origin (the outline's lower-left corner) on a multiple of 1.728 um in
+       x and 8.64 um in y from the chip origin
    * - abutment
-     - east edge only
-
-N and FN keep the AXI4 pins on the south edge and the descriptor pins on the
-north edge, which the floorplan needs. FN puts the AHB-Lite, clock, reset and
-scan pins on the east edge. S, FS and the rotations are not allowed, because
-they turn the pin edges away from the fabric and the vector core. Mirrored
-about the horizontal axis, the block's M6 tracks would also fall 8 nm off the
-platform's track grid.
+     - east edge only, and never with another copy
 
 The south, north and west edges carry pins, which the chip's wires reach from
-outside the outline, so nothing may abut them. The east edge has no pin. Two
-copies may abut east edge to east edge as an N and an FN pair, and a copy may
-abut any other cell or block at its east edge whose own shapes keep the
-spacing rules across the outline. The block's nearest shapes to the east edge
-lie 1.05 um inside it (M2, M4 and M5 obstructions), the core ends at 1.08 um,
-and the M8 and M9 straps end 4.44 um inside.
+outside the outline, so nothing may abut them. The east edge has no pin. A
+copy may abut any other cell or block at its east edge whose own shapes keep
+the spacing rules across the outline, but not another copy, since a second
+copy there would have to be mirrored. The block's nearest shapes to the east
+edge lie 1.05 um inside it (M2, M4 and M5 obstructions), the core ends at
+1.08 um, and the M8 and M9 straps end 4.44 um inside.
+
+Placement rules
+~~~~~~~~~~~~~~~
+
+The platform's routing tracks start at the chip origin, and the block was
+laid out on the same tracks from its own origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 26 42
+
+   * - Layer
+     - Direction
+     - Track centres (nm)
+     - Block features on the layer
+   * - M3
+     - vertical
+     - 9 + 36 k
+     - 533 south pins
+   * - M4
+     - horizontal
+     - 12 + 48 k
+     - 68 west pins
+   * - M5
+     - vertical
+     - 12 + 48 k
+     - 796 south and north pins
+   * - M6
+     - horizontal
+     - 16 + 64 k
+     - 63 west pins, the reserved M6 tracks
+   * - M7
+     - vertical
+     - 16 + 64 k
+     - the reserved M7 tracks
+   * - M8, M9
+     - horizontal, vertical
+     - 116 + 80 k
+     - straps, and the M9 supply pins
+
+Placed N with its origin at (X, Y), every pin and reserved track stays on a
+chip track only when X is a multiple of 36, 48 and 64 nm together, which is
+576 nm, and Y a multiple of 48 and 64 nm, which is 192 nm. The origin rule
+of releases 1.0 and 1.1, a multiple of 64 nm, leaves the M3, M4 and M5 pins
+up to 16 nm off track at most such origins.
+
+The supply pins add no term. Each is an M9 strap 1.6 um wide over the whole
+height, and the centres of VSS and VDD lie 0 and 40 nm past a multiple of
+80 nm from the block origin, so no position puts both on M9 tracks. The chip's
+grid connects to them with straps or vias of its own anywhere across that
+width. The notes assume that the chip keeps the block on its own sites and
+rows (0.054 by 0.270 um from the chip origin), so that the cells beside the
+block stay on the chip's rows. The block's rows start 1.08 um inside its
+origin, which is 20 sites and 4 rows. With the track grid, this gives the
+1.728 um by 8.64 um grid of the table. A chip whose rows start elsewhere keeps
+the 0.576 um by 0.192 um track grid and aligns it with its rows in the same
+way.
+
+No mirrored orientation keeps the pins on track. In FN a feature at x from
+the block origin lies at R - x, with R the chip x of the block's origin edge,
+which is then its east edge. M3 pins are on track only for R = 18 (mod 36)
+nm, M5 pins only for R = 24 (mod 48) and the reserved M7 tracks only for
+R = 32 (mod 64). The M5 and M7 conditions disagree modulo 16 and the M3 and M5
+conditions modulo 4, so no position and no block width puts them all on track
+together. The best FN position leaves all 1,329 M3 and M5 pins up to 8 nm off
+track, and the others leave more. The offsets are a quarter of each pitch,
+which is a property of the platform. FS fails the same way on the horizontal
+layers (M4 needs 24 mod 48, M6 32 mod 64), S on both, and the rotations would
+turn the pin layers across their routing direction. The LEF has no SYMMETRY
+statement, which allows the N orientation only, in agreement with the rule.
+The views are those of releases 1.0 and 1.1, unchanged.
+
+``make views-readback`` and ``make signoff`` run the placement check on the
+LEF and reserved track list of the views. It places the block at four origins
+on the grid above, from (0, 0) to (125, 41) grid steps, in each allowed
+orientation, and counts every signal pin shape and reserved track on and off
+the platform's tracks, with the worst distance. It also scans every position
+modulo the track period for each orientation, and compares the LEF's SYMMETRY
+with the allowed orientations. It fails if a feature is off track or the
+SYMMETRY disagrees. CI runs the same check on an abstract of the placed layout
+of each level, since the pins and reserved tracks are fixed at the floorplan.
+It judges track alignment only, not whether the chip's router can reach
+each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Rule given to the check (views of the release runs)
+     - ``vsu``
+     - ``vsu``, features off
+     - ``vsu_x4``
+     - ``vsu_x4``, features off
+   * - N, 1.728 by 8.64 um (this rule)
+     - pass
+     - 0 of 14,872
+     - pass
+     - 0 of 15,212
+   * - N, 64 nm origins
+     - fail
+     - 3,395, up to 16 nm
+     - fail
+     - 3,395, up to 16 nm
+   * - N and FN, 64 nm origins (releases 1.0 and 1.1)
+     - fail
+     - 8,915, up to 24 nm
+     - fail
+     - 16,395, up to 20 nm
+
+The counts are over the four origins. The runs are recorded in the run record
+Own checks, with the FN figures by layer.
 
 The memory fabric's ports should be placed below the south pins of the manager
 they connect to, and the vector core's descriptor ports above the north centre,
@@ -227,10 +330,8 @@ Each reserved track is open in the LEF over the whole block, with no
 obstruction or pin within 48 nm (half the width and the spacing) of its
 centre, so a chip wire must lie exactly on the centre at the minimum width of
 32 nm. The next width that the M6 and M7 rules allow, 160 nm, does not fit.
-The centres fall on the 64 nm M6 and M7 track grid of the platform, which is
-why the block's origin goes on a multiple of 64 nm. In the FN orientation the
-M7 centres land on the same chip tracks as in N, because the block width less
-twice 1.104 um is a whole number of 0.256 um periods.
+The centres lie on the platform's M6 and M7 tracks (16 nm + 64 nm k) from the
+block origin, so they stay on the chip's tracks on the placement grid above.
 
 The block's grid keeps clear of the reserved tracks: its rails reach M8
 through M5 collectors, and its M5 to M8 vias stand only on free M6 and M7
@@ -579,8 +680,8 @@ cbbb655) rebuilt the same layout from a clean checkout, and its sign-off
 (run signoff-x4-b) gave the same figures.
 
 What is the same as ``vsu``: the ports and their budgets, the pin order by
-edge and the pin layers, the orientations N and FN with the east edge for
-abutment, the supply pin pattern (M9 pairs of 1.6 um straps about 20.5 um
+edge and the pin layers, the placement rules (N only, origin on 1.728 by
+8.64 um, no copy abutting another), the supply pin pattern (M9 pairs of 1.6 um straps about 20.5 um
 apart, VSS west of VDD), the reserved tracks (one M6 and one M7 track in four,
 from 1.104 um, 32 nm wide), the 2.5% share of the supply for the block's
 static drop, the clock and reset conventions, the 30 ps window at the port
@@ -668,15 +769,15 @@ SDCs read with 0 warnings and 0 errors. The read-backs were not made to fail
 again on bad inputs of this level; their failures on bad inputs are those
 recorded above for ``vsu``.
 
-In the FN orientation the reserved M7 tracks of ``vsu_x4`` do not land on the
-chip's tracks. Mirrored, a centre at x = 1.104 + 0.256 k goes to
-478.524 - 0.256 k, and the block width less twice 1.104 um (477.42 um) is not
-a whole number of 0.256 um periods, nor of the platform's 64 nm track pitch
-(it leaves 44 nm). Chip routing may therefore cross only the copies placed N.
-A core of 8,904 sites (die 482.976 um wide, 58,942 um2, 45.5% at the start)
-would restore the property, and is left for a later revision of the outline;
-a routed trial of it (route-x4-i) met the sign-off timing and drop, with one
-trunk wire below M6 still to fix.
+The placement check passes on the views of ``vsu_x4`` under the same rule,
+with all 1,460 signal pin shapes, 473 reserved M6 and 1,870 reserved M7 tracks
+on track. Release 1.1 allowed FN copies of ``vsu_x4`` with chip routing over N
+copies only, and named a core of 8,904 sites as the fix for the reserved M7
+tracks of an FN copy, which land 20 nm from the nearest chip track. That
+outline is not a fix. A width can move only the phase of the mirrored M7
+tracks, while the M3 and M5 pins of any mirrored copy stay off track, as shown
+above. The outline stays at 8,842 sites, and the routed trial of the wider one
+(route-x4-i) is kept in the layout record of ``vsu_x4`` only as a record.
 
 Estimates
 ---------

@@ -253,3 +253,112 @@ without a report and on one whose report has no window beside it::
 
    FAIL drc_coverage: /tmp/drcbad/report.json is missing
    FAIL drc_coverage: /tmp/drcbad2 holds no window
+
+Release sums of vsu_x4
+----------------------
+
+``make LEVEL=vsu_x4 release-sums`` holds the rebuilt final DEF and netlist of
+``vsu_x4`` to the sums of run signoff-x4-b in
+``runs/vsu_x4_release_1.1.sha256``, written from that run's build. At commit
+2141b21 it passed on that build and failed on a copy whose DEF had the die
+54 nm wider (``DIEAREA`` to 479,682), given as ``BUILD``::
+
+   6_final.v: OK
+   sha256sum: WARNING: 1 computed checksum did NOT match
+   FAIL release_sums: the rebuilt vsu_x4 differs from release 1.1
+
+Placement check
+---------------
+
+``scripts/placement_check.py`` was run at commit 2a47a00 on the views of the
+release builds, the LEF and reserved track list of release-1.1-vsu for ``vsu``
+and of signoff-x4-b for ``vsu_x4``, under the rule of the integration notes and
+under three wrong rules. Each rule took the four origins (0, 0), (1, 1),
+(3, 7) and (125, 41) in grid steps, in every orientation given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Rule
+     - ``vsu``
+     - ``vsu_x4``
+   * - N, 1.728 by 8.64 um
+     - PASS, 1,460 pin shapes and 2,258 reserved tracks on track
+     - PASS, 1,460 pin shapes and 2,343 reserved tracks on track
+   * - N, 64 nm
+     - FAIL, 3,395 placements off track, worst 16 nm
+     - FAIL, 3,395 off, worst 16 nm
+   * - N and FN, 1.728 by 8.64 um
+     - FAIL, SYMMETRY permits N only; 5,316 off, worst 24 nm
+     - FAIL, SYMMETRY permits N only; 12,796 off, worst 20 nm
+   * - N and FN, 64 nm (releases 1.0 and 1.1)
+     - FAIL, SYMMETRY permits N only; 8,915 off, worst 24 nm
+     - FAIL, SYMMETRY permits N only; 16,395 off, worst 20 nm
+
+The FN placements under the rule of releases 1.0 and 1.1, off-track counts
+with the worst distance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - FN origin (um)
+     - ``vsu`` M3 pins
+     - M4 pins
+     - M5 pins
+     - reserved M7
+     - ``vsu_x4`` M3 pins
+     - M4 pins
+     - M5 pins
+     - reserved M7
+   * - (0, 0)
+     - 533, 18 nm
+     - 0
+     - 796, 24 nm
+     - 0
+     - 533, 18 nm
+     - 0
+     - 796, 12 nm
+     - 1,870, 20 nm
+   * - (0.064, 0.064)
+     - 533, 10 nm
+     - 68, 16 nm
+     - 796, 8 nm
+     - 0
+     - 533, 10 nm
+     - 68, 16 nm
+     - 796, 4 nm
+     - 1,870, 20 nm
+   * - (0.192, 0.448)
+     - 533, 6 nm
+     - 68, 16 nm
+     - 796, 24 nm
+     - 0
+     - 533, 6 nm
+     - 68, 16 nm
+     - 796, 12 nm
+     - 1,870, 20 nm
+   * - (8.000, 2.624)
+     - 533, 10 nm
+     - 68, 16 nm
+     - 796, 8 nm
+     - 0
+     - 533, 10 nm
+     - 68, 16 nm
+     - 796, 20 nm
+     - 1,870, 20 nm
+
+The M6 pins and reserved M6 tracks stay on track in FN, which mirrors x only.
+The scan of every x position modulo 576 nm found none that puts all
+vertical features of an FN copy on track. The best leaves the 1,329 M3 and
+M5 pins off by up to 8 nm on both levels (at 128 nm for ``vsu`` and 20 nm for
+``vsu_x4``), with the reserved M7 tracks on track. In N exactly one position
+in x (0 modulo 576 nm) and one in y (0 modulo 192 nm) puts every feature on
+track. FS and S, given once on ``vsu`` with the 0.576 by 0.192 um grid, failed
+as well: FS leaves the 63 M6 pins and 456 reserved M6 tracks 8 nm off, with no
+y position modulo 192 nm that aligns them.
+
+The CI form of the check, ``make placement-check-placed``, wrote an abstract of
+the placed layout of release-1.1-vsu with the views' abstract script and
+passed on it (1,460 pin shapes, 2,258 reserved tracks).

@@ -269,10 +269,15 @@ Trial of the wider outline (route-x4-i)
 ---------------------------------------
 
 Design review X4 found that the reserved M7 tracks of an FN copy miss the
-chip's track grid, and that a core of 8,904 sites would restore the property
-(the block width less twice 1.104 um is then 480.768 um, 1,878 periods of
-0.256 um). Route-x4-i is that outline, built to the final layout as a trial
-and not adopted in release 1.1: a clean checkout of commit cbbb655 with
+chip's track grid, and release 1.1 claimed that a core of 8,904 sites would
+restore the property (the block width less twice 1.104 um is then 480.768 um,
+1,878 periods of 0.256 um). That claim is withdrawn. The wider outline brings
+only the mirrored M7 tracks back in phase, while the M3 and M5 pins of any
+mirrored copy stay off the chip's tracks at every position and width, so
+release 1.2 places both levels N only and keeps 8,842 sites (Integration notes,
+Placement rules; design review X4 and Y3). The trial stays here as a record of
+what was built. Route-x4-i is that outline, built to the final layout as a
+trial and not adopted: a clean checkout of commit cbbb655 with
 ``runs/patches/route-x4-i.patch`` applied (the frozen site count 8,842 ->
 8,904 and the layout check's outline 479.628 -> 482.976 um, nothing else),
 then ``make LEVEL=vsu_x4 THREADS=8 final`` (19 minutes), the project's own
@@ -324,6 +329,5 @@ The rib balance gave delay cells to two ribs here against three on
 route-x4-h, which accounts for the 82 trunk nets against 94; the cause of the
 M3 piece was not looked into. The wider core gives the operand paths more
 room, so setup improved by 14 ps, while the worst hold moved to a scan
-input. Before this outline can replace the release, the trunk piece needs a
-fix at its cause, and the level a whole sign-off, its views and the DRC
-draws again.
+input. The trunk piece was not fixed, since the outline is no longer
+planned.
