@@ -378,6 +378,11 @@ module vsu_tb;
                         axi_wr_bready !== 1'b0))
       report("a ready output of the core is not low in reset");
 
+  // read manager 0 takes every R beat as it comes, while read manager 1 may hold R off for mask staging
+  always @(posedge core_clk)
+    if (core_rst_n && axi_rd0_rvalid === 1'b1 && axi_rd0_rready !== 1'b1)
+      report("read manager 0 holds off R");
+
   always @(posedge fabric_clk)
     if (!fabric_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       report($sformatf("HREADYOUT %b HRESP %b during the fabric reset", ahb_hreadyout, ahb_hresp));
@@ -842,6 +847,30 @@ module vsu_tb;
           submit(descriptor(op, source0, source1, destination, mask, count, n == 1 && offset % 2 == 1));
         end
     wait_done();
+    check_counters();
+    stream_source0();
+  endtask
+
+  // Masked AXPY makes source 1 arrive unevenly while source 0 streams at one beat per cycle, which shifts the
+  // stream buffer's reads against its fills. Each descriptor runs alone, so that its R beats come without gaps.
+  task automatic stream_source0();
+    int latencies[3] = '{2, 10, 40};
+    int count = 4096;
+    foreach (latencies[k]) begin
+      longint source0 = allocate(4 * count + 32, 32) + 12 * k;
+      longint source1 = allocate(4 * count);
+      longint destination = allocate(4 * count);
+      longint mask = allocate(count / 8 + 1, 1);
+      set_bus(100, 0, latencies[k], latencies[k], 100);
+      $display("%0t offsets: masked AXPY of %0d elements, latency %0d, source 0 at word %0d", $realtime, count,
+               latencies[k], source0[4:2]);
+      fill_sources(source0, source1, count);
+      fill_destination(destination, count);
+      for (int b = 0; b < count / 8; b++)
+        write_byte(mask + b, 8'(random64()));
+      submit(descriptor(OP_AXPY, source0, source1, destination, mask, count, 1, 0, random_float()));
+      wait_done();
+    end
     check_counters();
   endtask
 
