@@ -376,3 +376,22 @@ at four lanes), synthesis, layout and every other check of the sign-off
 command were not run for ``vsu_x4``. The Murphi models were not run. The R
 check of read manager 0 is not in the bench, so survivor 91 still survives
 the sign-off command's mutant check at both lane counts.
+
+R check of read manager 0
+-------------------------
+
+The bench now reports RVALID high with RREADY low on read manager 0 after
+reset in every run, and the offsets run ends with three masked AXPY
+descriptors of 4096 elements against memory with no R gaps. The run record
+Mutant survivors, section Stream buffer read parity, gives the details at
+both lane counts. At four lanes run verif/bench-x4-r91
+(``build/signoff/vsu_x4-bench``) passed all twelve runs, and the workload still
+sustained 3.788 results per cycle in 5,754 cycles. Run verif/mutants-x4-r91
+(``build/signoff/vsu_x4-mutants``) caught 29 of 30 mutants over all modules,
+with 2 proved equivalent and survivor 8 left, and 19 of 20 of control logic,
+with 1 proved equivalent and survivor 102 left. Survivor 91 is caught, first
+by the rejects run in the command's order. Coverage stayed at 100% of lines
+(966 of 966) and 99.77% of branches (433 of 434). A copy of the RTL with
+``next_read_parity`` of ``u_stream_buf0`` held at 0 by hand failed the offsets
+run at four lanes with its first error at 2687.80 ns, in Verilator and in the
+four-state simulator.

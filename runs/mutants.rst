@@ -232,10 +232,137 @@ RTL (the workload takes 11,177 cycles there), so its first error falls at
 another time. In that build the unmutated design and survivors 7 and 103
 passed all thirteen runs.
 
-The check and the run are not yet in ``tb/``, so survivor 91 still survives
-the sign-off command's mutant check. The bench already holds twelve runs, the
-most that the sign-off command takes, so the new stimulus has to join one of
-them. This stays a listed miss of the bench until then.
+The check and the stimulus are now in ``tb/``. At every ``core_clk`` edge
+with ``core_rst_n`` high, RVALID high with RREADY low on read manager 0 is an
+error, counted like the bench's other errors, in every run. Read manager 1 is
+left out, because mask staging may hold off R there. The bench already holds
+twelve runs, the most that the sign-off command takes, so the three masked
+AXPY descriptors of source_stream became the last phase of the offsets run,
+after its destination offsets have completed. They have the same lengths,
+latencies and source 0 offsets as in the bench copy, and each completes before
+the next is submitted. The phase starts at 1,424.56 ns at two lanes and
+1,339.56 ns at four, and the offsets run now ends at 8 us and 5 us of
+simulated time. In the sign-off runs it took 0.6 s and 0.5 s against the limit
+of 40 s. The workload run is unchanged and still takes 11,149 cycles
+(1.955 results per cycle) at two lanes and 5,754 (3.788) at four, in runs
+verif/bench-r91 and verif/bench-x4-r91.
+
+The hand mutation of ``u_stream_buf0`` (stream buffer 1 unchanged) was made
+again in a copy of the RTL outside the repository, and run at two and at four
+lanes with all twelve runs. The offsets run fails at both lane counts, in
+Verilator and in the four-state simulator at the same times. At two lanes
+each of the three descriptors holds off R:
+
+.. code-block:: text
+
+   1424.56 ns offsets: masked AXPY of 4096 elements, latency 2, source 0 at word 0
+   1513.80 ns ERROR read manager 0 holds off R
+   1568.80 ns ERROR read manager 0 holds off R
+   3627.80 ns offsets: masked AXPY of 4096 elements, latency 10, source 0 at word 3
+   3746.80 ns ERROR read manager 0 holds off R
+   3779.80 ns ERROR read manager 0 holds off R
+   5846.80 ns offsets: masked AXPY of 4096 elements, latency 40, source 0 at word 6
+   6062.80 ns ERROR read manager 0 holds off R
+   BENCH FAIL with 5 errors
+
+At four lanes the first descriptor passes and the other two hold off R:
+
+.. code-block:: text
+
+   2560.80 ns offsets: masked AXPY of 4096 elements, latency 10, source 0 at word 3
+   2687.80 ns ERROR read manager 0 holds off R
+   2742.80 ns ERROR read manager 0 holds off R
+   3789.80 ns offsets: masked AXPY of 4096 elements, latency 40, source 0 at word 6
+   3971.80 ns ERROR read manager 0 holds off R
+   BENCH FAIL with 3 errors
+
+The check also fails other runs on the mutation, as the table shows. The
+random runs on the mutation fail at other times in the two simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 22 20
+
+   * - Runs of ``tb/``
+     - RTL
+     - mutation by hand, Verilator
+     - mutation by hand, four-state simulator
+     - sign-off build, mutant 91
+   * - offsets, two lanes
+     - pass
+     - fail, first error 1513.80 ns
+     - fail, first error 1513.80 ns
+     - fail, first error 1502.80 ns
+   * - other eleven, two lanes
+     - pass
+     - random seed=1 and workload fail
+     - random seed=1 to 4 and workload fail
+     - random seed=1 to 3 fail
+   * - offsets, four lanes
+     - pass
+     - fail, first error 2687.80 ns
+     - fail, first error 2687.80 ns
+     - fail, first error 1495.80 ns
+   * - other eleven, four lanes
+     - pass
+     - random seed=1 to 4 and workload fail
+     - random seed=1 to 4 and workload fail
+     - random seed=1 to 4, rejects and workload fail
+
+The RTL passed all twelve runs at both lane counts in Verilator and in the
+four-state simulator. The sign-off builds are those of verif/mutants-r91 and
+verif/mutants-x4-r91, run with ``+signoff_mutant=91`` as the sign-off command
+runs them.
+
+The sign-off command's mutant check now catches control mutant 91 at both
+levels, in the offsets run at two lanes and in the rejects run at four, the
+first run to fail in its order. No survivor is left that the bench could
+catch. The earlier figures are in the Results table below (signoff-e) and in
+the run record Function at four lanes (function-x4-a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - verif/mutants-r91 (vsu)
+     - verif/mutants-x4-r91 (vsu_x4)
+   * - all modules, caught
+     - 29 of 30 (96.7 %), 2 equivalent
+     - 29 of 30 (96.7 %), 2 equivalent
+   * - all modules, survivors
+     - 7
+     - 8
+   * - control logic, caught
+     - 19 of 20 (95 %), 1 equivalent
+     - 19 of 20 (95 %), 1 equivalent
+   * - control logic, survivors
+     - 103
+     - 102
+   * - control mutant 91, caught by
+     - offsets
+     - rejects
+   * - lines covered
+     - 967 of 967 (100 %)
+     - 966 of 966 (100 %)
+   * - branches covered
+     - 435 of 436 (99.771 %)
+     - 433 of 434 (99.77 %)
+
+The lines below are from verif/mutants-r91, its report and its
+``mutants.csv``.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 622 s
+           note: survivor 7 (all): rtl/vsu_sequencer.sv:538: u_sequencer.src1_rot_held[3] inverted (Yosys's $dff, pin Q, bit 3 of 4)
+           note: survivor 103 (control): rtl/vsu_stream_buf.sv:207: 'read_valid_2 || rot_changed_2' stuck at 1 as the condition of 'for (int j = 0; j < LANES; j++) begin', in the logic of u_stream_buf0.operand
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   91,control,caught,test=offsets,rtl/vsu_stream_buf.sv:105: u_stream_buf0.next_read_parity stuck at 0
+
+The two survivors left at each level change no output, as section Held
+rotation of source 1 shows. The one branch not covered at either level is
+``rtl/vsu_wr_buf.sv:53`` (cond_then), as before.
 
 Pipe latency check
 ------------------
@@ -295,7 +422,9 @@ In verif/mutants, mutant 6 was caught by core_reset and mutant 16 by
 fabric_reset. Mutant 7 and control mutant 103 change no output, as shown
 above. Control mutant 91 holds off R of read manager 0, as shown above, and
 survives in signoff-e because the bench in ``tb/`` has neither the R check nor
-the source_stream run yet. Both draws pass their bars in every run.
+the source_stream run yet. Both draws pass their bars in every run. With both
+in ``tb/`` it is caught in verif/mutants-r91 and verif/mutants-x4-r91, as
+section Stream buffer read parity shows.
 
 What was run
 ------------
@@ -335,8 +464,33 @@ What was run
 - The bench copy on the sign-off command's mutation build, in Verilator with
   random initial values: all thirteen runs with no mutant and with mutants 7,
   91 and 103.
+- verif/bench-r91: ``signoff run signoff/vsu.toml --only lock,design,bench -j 2
+  --out build/signoff/vsu-bench`` with the R check and the new offsets phase,
+  all twelve runs passed, with 8.1 s of simulation in all and the workload
+  at 11,149 cycles.
+- verif/bench-x4-r91: ``make LEVEL=vsu_x4 build/vsu_x4/lanes/vsu_pkg.sv``, then
+  ``signoff run signoff/vsu_x4.toml --only lock,design,bench -j 2 --out
+  build/signoff/vsu_x4-bench``, all twelve runs passed, with 9.0 s of
+  simulation in all and the workload at 5,754 cycles.
+- verif/mutants-r91: ``signoff run signoff/vsu.toml --only
+  lock,design,coverage,mutants -j 2 --out build/signoff/vsu-mutants``, coverage
+  in 190 s and mutants in 622 s.
+- verif/mutants-x4-r91: the same for ``signoff/vsu_x4.toml`` with ``--out
+  build/signoff/vsu_x4-mutants``, side by side with verif/mutants-r91,
+  coverage in 97 s and mutants in 684 s.
+- The twelve runs of ``tb/`` on the RTL in the four-state simulator at two and
+  at four lanes: all passed, with the workload at 11,149 and 5,754 cycles.
+- The hand mutation of ``next_read_parity`` in ``u_stream_buf0`` at two and at
+  four lanes, all twelve runs in Verilator (unique X values, initial values
+  zero) and in the four-state simulator, and the sign-off builds of both
+  mutant runs with ``+signoff_mutant=91``, with the results in the table of
+  section Stream buffer read parity.
+- ``make unit-pipe-latency`` at two lanes with the changed bench: all twelve
+  runs passed, with 6,874 writes timed in the offsets run and 14,235 in the
+  workload run.
 
 Not run: the other ten runs on netlists, the final netlist, and the whole
 sign-off. The probes do not run on a netlist, which has none of the probed
-modules. The sign-off command's mutant check was not run with the R check and
-the source_stream run, because ``tb/`` does not hold them yet.
+modules. The R check and the new offsets phase were not run on a netlist, in
+the pipe latency build at four lanes, with bench seeds other than 1, or in the
+faults check.
