@@ -11,7 +11,7 @@ vsu,hold_slack_ns,0.004356
 vsu,lane_efficiency,0.9775
 vsu,max_delays_ns,1
 vsu,period_ns,1
-vsu,power_mw,123.714
+vsu,power_mw,123.876
 vsu,setup_slack_ns,0.022465
 vsu,synth_cells,66278
 vsu,timed_endpoints,69864
@@ -28,7 +28,7 @@ vsu_x4,hold_slack_ns,0.006367
 vsu_x4,lane_efficiency,0.947
 vsu_x4,max_delays_ns,1
 vsu_x4,period_ns,1
-vsu_x4,power_mw,133.356
+vsu_x4,power_mw,133.377
 vsu_x4,setup_slack_ns,0.004385
 vsu_x4,synth_cells,78789
 vsu_x4,timed_endpoints,75272
