@@ -18,7 +18,10 @@ to the final DEF, so the static IR drop that the sign-off command's ir check
 found on it, recorded in the run record Static IR drop, holds for |run|. The
 workload power and the sign-off figures are from the whole sign-off run of
 |run| (signoff-e), recorded in the run record Sign-off. The sign-off command's
-clock arrival was read on route-lanes2-c only.
+clock arrival was read on route-lanes2-c only. Release 1.2 changed the
+placement rules below and no layout or view: its sign-off runs (signoff-g for
+``vsu``, signoff-x4-c for ``vsu_x4``) rebuilt both layouts to the sums of
+their releases.
 
 Outline and placement
 ---------------------

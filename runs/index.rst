@@ -345,6 +345,61 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - 78,988 and 3,364 taps
      - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, record 19 of 19, DEF and netlist equal to release 1.0)
+   * - signoff-g
+     - 185bbfa, clean checkout
+     - ``vsu``: GDS, views, whole sign-off with ``--record``, own checks
+     - +22.5 sign-off
+     - 0 sign-off
+     - +4.4 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - 12,018 (sign-off, standard cells)
+     - 78,988 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, DEF and netlist equal to release 1.0, placement check passes)
+   * - signoff-x4-c
+     - 185bbfa, clean checkout
+     - ``vsu_x4``: GDS, views, whole sign-off with ``--record``, own checks
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - 13,810 (sign-off, standard cells)
+     - 92,747 and 3,683 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, DEF and netlist equal to release 1.1, placement check passes)
+   * - release-x4-185bbfa
+     - 185bbfa, clean checkout
+     - ``vsu_x4``: the release bars on the build of signoff-x4-c, against the record of release 1.1
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 13,810 (sign-off, standard cells)
+     - 92,747 and 3,683 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, record 19 of 19; not the release run)
+   * - release-1.2-vsu
+     - d60fc83, the checkout of signoff-g
+     - ``vsu``: the release bars on the build of signoff-g
+     - +22.5 sign-off
+     - 0 sign-off
+     - +4.4 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 12,018 (sign-off, standard cells)
+     - 78,988 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, record 19 of 19)
+   * - release-1.2-x4
+     - d60fc83, the checkout of signoff-x4-c
+     - ``vsu_x4``: the release bars on the build of signoff-x4-c
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 13,810 (sign-off, standard cells)
+     - 92,747 and 3,683 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS, record 19 of 19)
    * - route-x4-i (timing-x4-i)
      - cbbb655 with ``runs/patches/route-x4-i.patch`` (8,904 sites), trial
      - ``vsu_x4``: final layout, own checks, sign-off timing, grid, routing and IR

@@ -1,6 +1,146 @@
 Sign-off
 ========
 
+Release 1.2 was judged by two clean ``make signoff`` runs with ``--record``,
+signoff-g (``vsu``) and signoff-x4-c (``vsu_x4``), from clean checkouts of
+commit 185bbfa with empty build folders, and by the release bars of both
+levels, release-1.2-vsu and release-1.2-x4, at commit d60fc83, which adds
+the figures that the two runs recorded. The two clean runs ran side by side,
+each in a checkout of its own, with a third run of the release bars beside
+them (release-x4-185bbfa, below).
+
+Run signoff-g (vsu, clean checkout)
+-----------------------------------
+
+``make LEVEL=vsu signoff`` (8 threads, ``SIGNOFF_JOBS`` 4, ``--record``)
+ran from a clean checkout of commit 185bbfa with an empty build folder and an
+empty home folder, from 18:35 to 20:35. It rebuilt synthesis and the layout,
+and the release sums check found the final DEF and netlist equal to those of
+release 1.0. The views' rule report read 0, 0, 0, the routed netlist was
+proved equal to the RTL (``EQUIVALENT``, ``scan_en`` held at 0), and the
+sign-off command and the own checks followed. The make call ended with exit
+status 0:
+
+.. code-block:: text
+
+   PASS release_sums: 6_final.def and 6_final.v of vsu equal those of release 1.0
+   PASS rule_report: trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0)
+   ...
+   PASS  bench        16 of 16 items passed, 1864 s
+   PASS  power        4 of 4 items passed, 2410 s
+   PASS  drc          3 of 3 items passed, 5704 s
+   PASS  mutants      2 of 2 items passed, 5873 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 158 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   ...
+   reset-xcheck   PASS     reset_xcheck       no unknown control output in 665 core cycles after the resets, handshakes low and AHB ready at once on each reset
+   placement-check PASS     placement_grid     1460 signal pin shapes and 2258 reserved tracks on track at 4 origins in N
+
+Every other check of the command passed (lock, size, placement, structure,
+design, grid, lvs, crossings, equiv, electrical, parasitics, slack, corners,
+coverage, macros, rtl, ir, routing, gatesim, exceptions, clocks, constrained,
+sdc). Every layout, timing and bench figure equals that of signoff-e: setup
++22.5 ps at SS, hold +4.4 ps at FF, 1.955 results per cycle over 11,149
+cycles, 69,864 timed endpoints, 78,988 cells, 644,170 um of wire. The own
+checks gave the figures of signoff-e (insertion 322.8 ps, skew 39.3 ps, SRAM
+lead 10.3 ps mean, SLVT 4.3%, 45.78%, rule report 0, 0, 0, scan shift
+through 16 chains, reset check), and the new placement check passed. The
+mutants check caught 29 of 30 and 19 of 20 in control logic (survivors 7 and
+103, control mutant 91 caught). The equivalence of the RTL again left 185 of
+51,451 compare points to 20,000 random cycles.
+
+Two figures moved. The workload power is 123.876 mW against 123.714 mW, and
+the static drop 13.795 mV against 13.787 mV (1.97% either way). The sign-off
+command takes the power from its own run of the workload on the routed
+netlist, and with the changed testbench that run drew other stimulus: 11,113
+cycles and 19,847 elements written against 11,149 and 19,949. The
+testbench's workload run on the RTL printed the same lines as before, so the
+layout and the bench figure are unchanged. Why the netlist run draws other
+stimulus was not looked into. ``runs/signoff.csv`` took the new power.
+
+Run signoff-x4-c (vsu_x4, clean checkout)
+-----------------------------------------
+
+``make LEVEL=vsu_x4 signoff`` ran in the same way from a second clean
+checkout of 185bbfa, from 18:31 to 21:06, and ended with exit status 0. The
+release sums check found the final DEF and netlist equal to those of
+release 1.1 (run signoff-x4-b):
+
+.. code-block:: text
+
+   PASS release_sums: 6_final.def and 6_final.v of vsu_x4 equal those of release 1.1
+   PASS rule_report: trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0)
+   ...
+   PASS  bench        16 of 16 items passed, 1736 s
+   PASS  power        4 of 4 items passed, 2516 s
+   PASS  drc          3 of 3 items passed, 6284 s
+   PASS  mutants      2 of 2 items passed, 6593 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 157 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vsu_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   ...
+   placement-check PASS     placement_grid     1460 signal pin shapes and 2343 reserved tracks on track at 4 origins in N
+
+Every layout, timing and bench figure equals that of signoff-x4-b: setup
++4.4 ps at SS, hold +6.4 ps at FF, 3.788 results per cycle over 5,754
+cycles, 75,272 timed endpoints, drop 2.14% and 2.18%, and the own checks'
+figures (insertion 319.9 ps, skew 62.1 ps, SRAM lead +5.8 to +32.7 ps, SLVT
+4.6% of 92,747 cells, 45.80%, rule report 0, 0, 0). The mutants check caught
+29 of 30 and 19 of 20 in control logic (survivors 8 and 102, control mutant
+91 caught). The equivalence of the RTL left 376 of 55,504 compare points to
+random cycles, as before. The workload power moved from 133.356 to 133.377 mW
+for the same reason as on ``vsu``: the command's netlist run of the workload
+took 5,734 cycles and wrote 19,912 elements, against 5,754 and 19,874.
+
+Run release-x4-185bbfa (vsu_x4, release bars before the record)
+----------------------------------------------------------------
+
+``signoff run signoff/vsu_x4.toml --release -j 4`` ran on a third clean
+checkout of 185bbfa holding a copy of the build of signoff-x4-c (its
+sign-off folder left out), from 19:04 to 21:03, beside the two runs above. It
+ended in ``SIGNOFF PASS vsu_x4: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels``, with the record check comparing against the figures of
+release 1.1 (``power_mw: 133.38, recorded as 133.36 (within 2.67)``). Since
+the record changed after it, this run is not the release run of 1.2.
+
+Runs release-1.2-vsu and release-1.2-x4 (release bars)
+-------------------------------------------------------
+
+After commit d60fc83 had added the recorded figures, the checkouts of
+signoff-g and signoff-x4-c were moved to it (a fast-forward that changes
+``runs/signoff.csv`` and no input of the build), and ``signoff run
+signoff/LEVEL.toml --release -j 4 --out build/signoff/release-1.2-LEVEL`` ran
+on their builds side by side, from 21:07 to 22:51 (``vsu``) and to 23:12
+(``vsu_x4``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5527 s
+   PASS  mutants      2 of 2 items passed, 5730 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 154 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  drc          3 of 3 items passed, 6605 s
+   PASS  mutants      2 of 2 items passed, 6756 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 151 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsu_x4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in the clean runs, and the record check found
+each figure equal to ``runs/signoff.csv`` (``power_mw: 123.88, recorded as
+123.88`` and ``133.38, recorded as 133.38``).
+
+Release 1.1
+-----------
+
 Release 1.1 was judged at commit cbbb655 by three runs: signoff-x4-b (the
 clean ``make signoff`` of ``vsu_x4`` with ``--record``), release-1.1-x4 and
 release-1.1-vsu (the release bars of each level). The three ran side by side
