@@ -5,7 +5,10 @@ include tools/scan.mk tools/xcheck.mk
 
 OWN_CHECKS_DIR := $(LEVEL_DIR)/own_checks
 OWN_CHECKS_SUMMARY := $(LEVEL_DIR)/own_checks.txt
-OWN_CHECKS := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check
+# the project's own checks, per level
+OWN_CHECKS_vsu := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check
+OWN_CHECKS_vsu_x4 := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check
+OWN_CHECKS ?= $(OWN_CHECKS_$(LEVEL))
 
 # layouts judged; the starting utilization is that of the floorplan
 FINAL_DEF ?= $(LEVEL_DIR)/6_final.def
@@ -78,9 +81,10 @@ placement-check-placed: $(PLACED_ABSTRACT)/views/vsu.lef
 
 # every check runs, failed or not, and the table keeps each verdict line
 own-checks:
+	@test -n "$(OWN_CHECKS)" || { echo "FAIL own_checks: no list of own checks for $(LEVEL)"; exit 1; }
 	@mkdir -p $(OWN_CHECKS_DIR)
 	@failed=0; \
-	printf '%-14s %-8s %-18s %s\n' target verdict check figure > $(OWN_CHECKS_SUMMARY).next; \
+	printf '%-16s %-8s %-18s %s\n' target verdict check figure > $(OWN_CHECKS_SUMMARY).next; \
 	for target in $(OWN_CHECKS); do \
 	  log=$(OWN_CHECKS_DIR)/$$target.log; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $$log 2>&1; \
@@ -96,7 +100,7 @@ own-checks:
 	    fi; \
 	  fi; \
 	  while read -r verdict check figure; do \
-	    printf '%-14s %-8s %-18s %s\n' $$target $$verdict $${check%:} "$$figure"; \
+	    printf '%-16s %-8s %-18s %s\n' $$target $$verdict $${check%:} "$$figure"; \
 	  done <<< "$$verdicts" >> $(OWN_CHECKS_SUMMARY).next; \
 	done; \
 	mv $(OWN_CHECKS_SUMMARY).next $(OWN_CHECKS_SUMMARY); \

@@ -1,5 +1,7 @@
 # The four-lane derivative vsu_x4: the stages of vsu in a build folder of its
 # own, with its own floorplan and grid; the other stages run the scripts of vsu.
+# Its placement script is a copy of the placement of release 1.1, kept apart
+# because vsu's own placement gains spare cells in release 1.3.
 LAYOUT ?= openroad
 PICTURE ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -28,7 +30,7 @@ $(VSU_LAYOUT)/2_floorplan.def: flow/vsu_x4/floorplan.tcl flow/vsu_x4/power.tcl f
 	$(LAYOUT_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/2_floorplan.log
 	test -s $@
 
-$(VSU_LAYOUT)/3_place.def $(VSU_LAYOUT)/3_place.v &: flow/vsu/place.tcl flow/vsu/scan.tcl $(LAYOUT_SCRIPTS) $(VSU_LAYOUT)/2_floorplan.def
+$(VSU_LAYOUT)/3_place.def $(VSU_LAYOUT)/3_place.v &: flow/vsu_x4/place.tcl flow/vsu/scan.tcl $(LAYOUT_SCRIPTS) $(VSU_LAYOUT)/2_floorplan.def
 	rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/3_place.log
 	test -s $@
