@@ -84,6 +84,9 @@ all: synth
 include tools/tools.mk
 include flow/$(LEVEL)/layout.mk
 -include flow/$(LEVEL)/backend.mk
+ifeq ($(LEVEL),vsu)
+include $(sort $(wildcard flow/vsu_eco/*.mk))
+endif
 include model/model.mk
 include signoff/checks.mk
 include $(wildcard tests/unit/*/*.mk)

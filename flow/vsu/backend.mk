@@ -5,7 +5,7 @@ GDS_ALLOW_EMPTY ?= fakeram* fakeregfile*
 KLAYOUT_PYTHON ?= python3
 
 BACKEND_ENV = $(LAYOUT_ENV) SHIFT_SDC=$(abspath $(SHIFT_SDC))
-BACKEND_SCRIPTS = $(LAYOUT_SCRIPTS) flow/vsu/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+BACKEND_SCRIPTS = $(LAYOUT_SCRIPTS) $(SPARE_SCRIPTS) flow/vsu/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) \
   $(wildcard constraints/vsu_clocks.sdc constraints/vsu_ports.sdc)
 
 .PHONY: cts route eco final

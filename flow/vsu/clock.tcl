@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/lib/flow.tcl
 set design_input $::env(BUILD_DIR)/3_place.def
 source $::env(FLOW_DIR)/vsu/setup.tcl
+source $::env(FLOW_DIR)/vsu/spares.tcl
+keep_spares
 source $::env(KIT_DIR)/clock_rules.tcl
 
 set block [ord::get_db_block]

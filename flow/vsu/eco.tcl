@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/lib/flow.tcl
 set design_input $::env(BUILD_DIR)/5_route.def
 source $::env(FLOW_DIR)/vsu/setup.tcl
+source $::env(FLOW_DIR)/vsu/spares.tcl
+keep_spares
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/vsu/scenes.tcl
 source $::env(FLOW_DIR)/vsu/trunks.tcl

@@ -9,6 +9,7 @@ BUILD ?= build
 
 VSU_LAYOUT = $(BUILD)/vsu
 LAYOUT_SCRIPTS = flow/lib/flow.tcl flow/vsu/setup.tcl
+SPARE_SCRIPTS = flow/vsu/spares.tcl flow/vsu/spare_mix.txt
 LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(VSU_LAYOUT) KIT_DIR=$(abspath $(KIT_DIR)) \
   PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(NETLIST)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
   THREADS=$(THREADS)
@@ -26,7 +27,7 @@ $(VSU_LAYOUT)/2_floorplan.def: flow/vsu/floorplan.tcl flow/vsu/power.tcl flow/vs
 	$(LAYOUT_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/2_floorplan.log
 	test -s $@
 
-$(VSU_LAYOUT)/3_place.def $(VSU_LAYOUT)/3_place.v &: flow/vsu/place.tcl flow/vsu/scan.tcl $(LAYOUT_SCRIPTS) $(VSU_LAYOUT)/2_floorplan.def
+$(VSU_LAYOUT)/3_place.def $(VSU_LAYOUT)/3_place.v &: flow/vsu/place.tcl flow/vsu/scan.tcl $(LAYOUT_SCRIPTS) $(SPARE_SCRIPTS) $(VSU_LAYOUT)/2_floorplan.def
 	rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/3_place.log
 	test -s $@

@@ -34,6 +34,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# spare clusters come after stitching, so that no chain takes their flops
+source $::env(FLOW_DIR)/vsu/spares.tcl
+insert_spare_clusters
+
 pad_listed_masters
 detailed_placement
 check_placement
