@@ -372,6 +372,13 @@ def check_scan(check, design, lef, rtl):
     stages = first_stage_names(rtl)
     first_stage = re.compile(r"(^|\.)(%s)(\[\d+\])*(\$|$)" % "|".join(sorted(stages)))
     scan_flops = {n for n, c in design.components.items() if c["master"].startswith("SDF")}
+    # a spare flop with its clock on a tie cell is no sink and stays out of the chains
+    tie_nets = {
+        pins_of[(name, pin)]
+        for name, component in design.components.items() if re.match(r"^TIE(HI|LO)", component["master"])
+        for pin, way in lef.pins.get(component["master"], {}).items() if way == "OUTPUT" and (name, pin) in pins_of
+    }
+    tied_spares = {n for n in scan_flops if n.startswith("spare_") and pins_of.get((n, "CLK")) in tie_nets}
     plain_flops = [n for n, c in design.components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
     check.report("scan flops", not plain_flops, "%d scan flops, no plain flop" % len(scan_flops) if not plain_flops else "%d plain flops, first %s" % (len(plain_flops), plain_flops[0]))
 
@@ -409,17 +416,19 @@ def check_scan(check, design, lef, rtl):
             faults.append("chain %d has %d flops not on %s, first %s" % (chain, len(strangers), wanted, strangers[0]))
         if first_stage.search(order[-1]):
             faults.append("chain %d ends on synchronizer first stage %s" % (chain, order[-1]))
-    loose = scan_flops - stitched
+    loose = scan_flops - stitched - tied_spares
     if loose:
         faults.append("%d scan flops in no chain, first %s" % (len(loose), sorted(loose)[0]))
     core_lengths = [lengths[c] for c in range(CORE_CHAINS) if c in lengths]
     if len(core_lengths) == CORE_CHAINS and max(core_lengths) - min(core_lengths) > CHAIN_SPREAD:
         faults.append("core chains from %d to %d flops" % (min(core_lengths), max(core_lengths)))
+    outside = len(tied_spares - stitched)
     check.report(
         "scan chains",
         not faults,
         "16 chains, core_clk %d to %d flops, fabric_clk %d"
         % (min(core_lengths or [0]), max(core_lengths or [0]), lengths.get(CORE_CHAINS, 0))
+        + (", %d tied spare flops outside the chains" % outside if outside else "")
         if not faults
         else "; ".join(faults[:6]),
     )

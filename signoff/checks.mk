@@ -6,7 +6,7 @@ include tools/scan.mk tools/xcheck.mk
 OWN_CHECKS_DIR := $(LEVEL_DIR)/own_checks
 OWN_CHECKS_SUMMARY := $(LEVEL_DIR)/own_checks.txt
 # the project's own checks, per level
-OWN_CHECKS_vsu := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check
+OWN_CHECKS_vsu := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check spare-check
 OWN_CHECKS_vsu_x4 := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check
 OWN_CHECKS ?= $(OWN_CHECKS_$(LEVEL))
 
@@ -47,6 +47,16 @@ utilization: | $(KIT_OUTPUTS)
 rule-report: | $(KIT_OUTPUTS)
 	$(call require,$(RULES_DEF),rule_report,routed layout)
 	python3 scripts/rule_report.py --def $(RULES_DEF) --lef $(KIT_LEFS) --padded $(KIT_DIR)/padded_masters.txt --report $(RULE_REPORT)
+
+# a metal-only ECO takes spares on purpose, so its run sets SPARE_FLAGS=--allow-used
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_FLAGS ?=
+
+.PHONY: spare-check
+
+spare-check: | $(KIT_OUTPUTS)
+	$(call require,$(SPARE_DEF),spare_cells,routed layout)
+	python3 scripts/spare_check.py --def $(SPARE_DEF) --lef $(KIT_LEFS) --mix flow/vsu/spare_mix.txt $(SPARE_FLAGS)
 
 # Copies of either level go into a chip in N only, with the origin on the grid
 # below. It puts every signal pin and reserved track on the platform's tracks

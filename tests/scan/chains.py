@@ -5,6 +5,7 @@ import sys
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDF")
+TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 NAME = r"(?:\\\S+|[\w\[\]]+)"
@@ -49,14 +50,20 @@ def main():
     loads = {}
     outputs = {}
     scan_flops = set()
+    clocks = {}
+    tie_nets = set()
     for cell, name, pins in re.findall(r"^\s*(\w+)\s+(%s)\s*\((.*?)\);" % NAME, body, re.S | re.M):
         if SCAN_FLOP.match(cell):
             scan_flops.add(name)
         for pin, net in re.findall(r"\.(\w+)\(\s*(%s)\s*\)" % NAME, pins):
             if pin in ("QN", "Y"):
                 outputs[(name, pin)] = net
+            elif TIE.match(cell) and pin in ("H", "L"):
+                tie_nets.add(net)
             else:
                 loads.setdefault(net, []).append((cell, name, pin))
+            if SCAN_FLOP.match(cell) and pin == "CLK":
+                clocks[name] = net
     aliases = {}
     for port, net in re.findall(r"^\s*assign\s+(%s)\s*=\s*(%s)\s*;" % (NAME, NAME), body, re.M):
         aliases[port] = net
@@ -100,15 +107,19 @@ def main():
         inversions.append(inverted % 2)
 
     # a chain that a swapped connection leads round a flop still shifts, so every
-    # scan flop must lie on some chain
-    left_out = sorted(scan_flops - chained)
+    # scan flop must lie on some chain, but for spare flops clocked by a tie cell:
+    # these are no sinks and stay out of the chains
+    tied_spares = {name for name in scan_flops if name.lstrip("\\").startswith("spare_") and clocks.get(name) in tie_nets}
+    left_out = sorted(scan_flops - chained - tied_spares)
     if left_out:
         fail("%d scan flops in no chain, first %s" % (len(left_out), left_out[0]))
 
     with open(args.out, "w") as out:
         out.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n" % (CHAINS, ", ".join(map(str, lengths))))
         out.write("localparam bit CHAIN_INVERTS [%d] = '{%s};\n" % (CHAINS, ", ".join(map(str, inversions))))
-    print("scan_chains: %d chains of %d to %d flops in %s" % (CHAINS, min(lengths), max(lengths), args.netlist))
+    outside = len(tied_spares - chained)
+    print("scan_chains: %d chains of %d to %d flops in %s%s" % (
+        CHAINS, min(lengths), max(lengths), args.netlist, ", %d tied spare flops outside the chains" % outside if outside else ""))
 
 
 if __name__ == "__main__":
