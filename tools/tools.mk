@@ -56,6 +56,10 @@ quoted = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)'
 $(LEVEL_DIR)/eqcheck.md5: FORCE | $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_LIBS) $(SYNTH_DIR)/hints/hints.lec tools/tools.mk tools/strip_ports.py,$(shell $(SYNTH_TOOL) --version; $(EQUIV_TOOL) --version))
 
+# true when the equivalence run of a level folder ended with a verdict of not
+# equivalent, as its report's exit code gives it
+EQUIV_REFUTED = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1])).get("exit_code") != 1)' $(1)/eqcheck/report.json
+
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # resolved build folder with its inputs one folder below. A netlist with scan flops is compared
 # with scan_en held low and without the scan outputs, which the RTL ties low.
