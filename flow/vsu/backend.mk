@@ -25,7 +25,7 @@ $(VSU_LAYOUT)/4_cts.def: flow/vsu/clock.tcl $(BACKEND_SCRIPTS) $(KIT_DIR)/clock_
 	test -s $@
 
 # global route, repair, detailed route
-$(VSU_LAYOUT)/5_route.def: flow/vsu/route.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
+$(VSU_LAYOUT)/5_route.def: flow/vsu/route.tcl flow/vsu/trunks.tcl flow/vsu_x4/trunks.tcl flow/vsu/trunk_retry.tcl scripts/rule_report.py $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/5_route.log
 	test -s $@

@@ -20,6 +20,42 @@ proc extract_routes {name} {
 extract_routes 6_eco_in
 report_scenes
 
+# SRAM clock buffers that lead the register mean by more than 40 ps at SS take
+# the RVT flavour of their cell, which keeps footprint and wires. The rib
+# balance steps in whole delay cells, so a late set of ribs can carry the
+# earliest SRAM out of its lead window (15 +/- 35 ps).
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set register_clocks {}
+set sram_clocks {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend sram_clocks $pin
+  } else {
+    lappend register_clocks $pin
+  }
+}
+set register_mean [mean_arrival $register_clocks]
+set slowed 0
+foreach pin $sram_clocks {
+  set lead [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+  if {$lead <= 40.0} continue
+  set buffer [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set inst [$buffer getInst]
+  set master [[$inst getMaster] getName]
+  set slower [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
+  if {$slower eq $master} continue
+  puts [format "eco: SRAM clock %s leads by %.1f ps, %s becomes %s" [get_full_name $pin] $lead [$inst getName] $slower]
+  replace_cell [$inst getName] $slower
+  incr slowed
+}
+puts "eco: $slowed SRAM clock buffers slowed"
+
 # pins and places of every net, to find the nets that a round touches; a
 # change of threshold voltage keeps the footprint and the wires
 proc net_shapes {} {
@@ -37,6 +73,35 @@ proc net_shapes {} {
   return $shapes
 }
 
+# SI pins behind the scan inputs. Their hold depends on the port's input
+# delay against the mean clock arrival, and the sign-off's port model read
+# about 3 ps less there than this flow, so these pins keep 12 ps.
+set scan_input_margin 12.0
+proc scan_input_pins {} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend pins [sta::db_to_sta_pin $iterm]
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc thin_scan_inputs {} {
+  lmap pin [scan_input_pins] {expr {[get_property $pin slack_min] < $::scan_input_margin ? $pin : [continue]}}
+}
+
 # one round: repair at the slow and fast corners, delay cells on the hold
 # misses that repair leaves, legal places, then new wires for touched nets
 proc eco_round {round} {
@@ -51,6 +116,11 @@ proc eco_round {round} {
     repair_timing -hold -hold_margin 5
   }
   set misses [get_pins -quiet -filter "slack_min < 0" [all_registers -data_pins]]
+  foreach pin [thin_scan_inputs] {
+    if {[lsearch -exact $misses $pin] < 0} {
+      lappend misses $pin
+    }
+  }
   foreach pin $misses {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_eco -net_name hold_eco
   }
@@ -81,9 +151,11 @@ proc eco_round {round} {
 }
 
 for {set round 1} {$round <= 2} {incr round} {
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [llength [thin_scan_inputs]] == 0} break
   eco_round $round
 }
+set least [tcl::mathfunc::min {*}[lmap pin [scan_input_pins] {get_property $pin slack_min}]]
+puts [format "eco: least hold slack behind the scan inputs %.1f ps" $least]
 
 check_antennas -report_file $::env(BUILD_DIR)/6_eco_antenna.rpt
 write_stage 6_eco

@@ -32,8 +32,19 @@ write_stage 5_1_grt
 
 # the trunks route first; the router otherwise took M4 and M5 for trunk wiring
 # beside pins where the trunk rule's spacing found no M6 or M7 track
-source $::env(FLOW_DIR)/vsu/trunks.tcl
+# the trunk groups of vsu_x4, in which no trunk can pass through an open pin
+# window of another member: with the spare cells the lane clock gates' trunk
+# net crossed a rib net's window in its group and took M5 there
+source $::env(FLOW_DIR)/vsu_x4/trunks.tcl
 set trunks [route_trunks [dbu 0.35] $::env(BUILD_DIR)/5_2_trunks]
+source $::env(FLOW_DIR)/vsu/trunk_retry.tcl
+set strays [stray_trunks $::env(BUILD_DIR)/5_2_strays]
+puts "trunks: [llength $strays] nets wired below M6 beyond pin access"
+if {[llength $strays]} {
+  reroute_trunks $strays [dbu 0.2] $::env(BUILD_DIR)/5_2_strays
+  set strays [stray_trunks $::env(BUILD_DIR)/5_2_strays]
+  puts "trunks: [llength $strays] nets wired below M6 beyond pin access after routing alone"
+}
 write_stage 5_2_trunks
 
 # the other nets route around the held trunks; a further call goes on from
