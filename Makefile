@@ -152,12 +152,13 @@ test-level: $(LANES_PACKAGE)
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # Each level stays as released: the rebuilt final DEF and netlist of vsu carry
-# the sums of release 1.0 (route-lanes2-e, run signoff-e), those of vsu_x4 the
-# sums of release 1.1 (route-x4-h, run signoff-x4-b), and any difference
-# fails. A sums file is written once, from its release run's build.
-RELEASE_SUMS_vsu := runs/vsu_release_1.0.sha256
+# the sums of release 1.3, the first base with spare cells, and those of vsu_x4
+# the sums of release 1.1 (route-x4-h, run signoff-x4-b); any difference fails.
+# A sums file is written once, from its release's layout. The sums of release
+# 1.0 (route-lanes2-e, run signoff-e) stay as a record.
+RELEASE_SUMS_vsu := runs/vsu_release_1.3.sha256
 RELEASE_SUMS_vsu_x4 := runs/vsu_x4_release_1.1.sha256
-RELEASE_NAME_vsu := release 1.0
+RELEASE_NAME_vsu := release 1.3
 RELEASE_NAME_vsu_x4 := release 1.1
 RELEASE_SUMS ?= $(RELEASE_SUMS_$(LEVEL))
 
