@@ -626,3 +626,34 @@ that reach M8 straps every 20 um, and the drop is 21.5 mV against 15.75 mV.
 Denser M8 straps over the centre, or wider M5 collectors there, are the next
 step. The macro powers are the specification's figures on typical-only views,
 so the drop is an estimate.
+
+Netlist workload stimulus
+-------------------------
+
+The reseeding of ``$urandom`` that the sign-off command's notes on function
+describe plays no part: the bench calls no ``$urandom``, the activity run
+starts from zeros like the RTL run, and the gate runs of the workload on the
+routed netlist took 11,113 cycles from all three random starts and from all
+ones alike. The cause is the order in which the simulator runs the bench's
+processes on a ``core_clk`` edge, since the descriptor and completion ports
+and the three memory models draw from the one xorshift in the same time step,
+and in the workload the only draw whose value matters is read manager 1's
+choice between ARID 0 and ARID 1 when both have a beat due. The R check of
+read manager 0 makes the simulator run the memory model of read manager 0
+after those of read manager 1 and the write manager in the netlist build,
+where the RTL build, and the netlist build with the bench of release 1.1, run
+it first; a netlist run of the workload with only that check taken out took
+11,149 cycles and wrote 19,949 elements again. With each such choice printed,
+the RTL and netlist runs agree up to the third choice, at cycle 82, where the
+RTL run takes ARID 0 and the netlist run ARID 1. The gate runs on the
+synthesis netlist, whose build runs the write manager's model before both read
+models, have taken 11,121 cycles under both benches for the same reason. The
+power moves only through this stimulus: netlist, parasitics, power script and
+constraints are those of release 1.1, every pin is annotated in both runs, and
+the 0.13% rise comes from 1,857.8 nJ over 14,997 ns against 1,859.7 nJ over
+15,032 ns for the same 16 descriptors.
+
+This is a weakness of the testbench, kept as a listed item: its stimulus
+depends on the order in which the simulator schedules processes that share one
+random stream. A random stream of its own for each memory model and port
+would remove it; ``tb/`` was not changed in release 1.3.
