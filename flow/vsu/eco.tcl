@@ -102,12 +102,42 @@ proc thin_scan_inputs {} {
   lmap pin [scan_input_pins] {expr {[get_property $pin slack_min] < $::scan_input_margin ? $pin : [continue]}}
 }
 
+# Register clock pins that see more than 12 ps of the routed wire's delay
+# from their leaf buffer; trunk nets and clock gates are left to the trunk.
+# The router can chain the sinks of a leaf along a row through their own pin
+# vias, and on the spare base one leaf ran 35 of its 45 sinks so, which left
+# the far ones at 75 ps of slew at TT. Such a leaf is routed again.
+set far_sink_delay 12.0
+proc far_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set start [get_property [sta::db_to_sta_pin $driver] arrival_max_rise]
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] - $start > $::far_sink_delay} {
+        incr far
+      }
+    }
+    if {$far} {
+      puts "eco: $far sinks of [$net getName] over $::far_sink_delay ps of wire delay"
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # one round: repair at the slow and fast corners, delay cells on the hold
 # misses that repair leaves, legal places, then new wires for touched nets
 proc eco_round {round} {
   set block [ord::get_db_block]
   set before [net_shapes]
   global_route -start_incremental
+  set far_nets [far_clock_nets]
   repair_design
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 5
@@ -136,12 +166,19 @@ proc eco_round {round} {
     }
     incr touched
   }
+  foreach net $far_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
 
   # trunks whose pins stay as they were keep their wires
   set held [lmap net [trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
   hold_nets $held
   global_route -end_incremental
-  puts "eco: round $round, [llength $misses] hold cells by hand, $touched nets rerouted, [llength $held] trunks held"
+  puts "eco: round $round, [llength $far_nets] clock leaves routed again, [llength $misses] hold cells by hand, $touched nets rerouted, [llength $held] trunks held"
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -verbose 1
   release_nets $held
@@ -151,9 +188,11 @@ proc eco_round {round} {
 }
 
 for {set round 1} {$round <= 2} {incr round} {
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [llength [thin_scan_inputs]] == 0} break
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [llength [thin_scan_inputs]] == 0 \
+    && [llength [far_clock_nets]] == 0} break
   eco_round $round
 }
+puts "eco: [llength [far_clock_nets]] clock nets with sinks over $far_sink_delay ps of wire delay"
 set least [tcl::mathfunc::min {*}[lmap pin [scan_input_pins] {get_property $pin slack_min}]]
 puts [format "eco: least hold slack behind the scan inputs %.1f ps" $least]
 
