@@ -2,20 +2,20 @@ name,figure,value
 vsu,bench_cycles,11149
 vsu,bench_lanes,2
 vsu,bench_results_per_cycle,1.955
-vsu,cell_area_um2,12018.3
+vsu,cell_area_um2,12210.2
 vsu,core_area_um2,53166.8
 vsu,die_area_um2,54414.9
 vsu,excepted_endpoints,1148
 vsu,exceptions,10
-vsu,hold_slack_ns,0.004356
+vsu,hold_slack_ns,0.008666
 vsu,lane_efficiency,0.9775
 vsu,max_delays_ns,1
 vsu,period_ns,1
-vsu,power_mw,123.876
-vsu,setup_slack_ns,0.022465
+vsu,power_mw,124.037
+vsu,setup_slack_ns,0.008127
 vsu,synth_cells,66278
 vsu,timed_endpoints,69864
-vsu,wire_length_um,644170
+vsu,wire_length_um,649829
 vsu_x4,bench_cycles,5754
 vsu_x4,bench_lanes,4
 vsu_x4,bench_results_per_cycle,3.788
