@@ -12,7 +12,7 @@ ECO_SIGNOFF_FLAGS ?= --record
 # the ECO build judged with the patched sources in place of the level's own
 ECO_AS_LEVEL := LEVEL_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_DIR)/rtl
 
-.PHONY: eco-rtl eco-synth eco-bench eco-equivalence eco-equivalence-negative eco-frozen-names eco-signoff
+.PHONY: eco-rtl eco-synth eco-bench eco-equivalence eco-equivalence-negative eco-frozen-names eco-signoff eco-gds-layers
 
 $(ECO_DIR)/sources.md5: FORCE
 	$(call content_stamp,$(sort $(wildcard rtl/* tb/*)) $(ECO_PATCHES))
@@ -87,3 +87,13 @@ eco-signoff: eco-synth $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 	$(MAKE) own-checks $(ECO_AS_LEVEL) FINAL_DEF=$(ECO_DIR)/6_final.def SCAN_NETLIST=$(ECO_DIR)/6_final.v \
 	  STARTING_DEF=$(BUILD)/vsu/2_floorplan.def VIEWS=$(ECO_DIR)/views SPARE_FLAGS=--allow-used || status=1; \
 	exit $$status
+
+# the layers on which the ECO's final GDS differs from the base's, both merged
+# with the cells' layouts: a metal-only change leaves M1 and every layer under
+# it as they were
+eco-gds-layers: scripts/gds_layer_diff.py $(ECO_DIR)/6_final.gds
+	test -s $(VSU_LAYOUT)/6_final.gds || { echo "eco-gds-layers: $(VSU_LAYOUT) holds no final GDS"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --tech $(GDS_TECH) $(VSU_LAYOUT)/6_final.gds $(ECO_DIR)/6_final.gds \
+	  > $(ECO_DIR)/gds_layers.txt.next
+	mv $(ECO_DIR)/gds_layers.txt.next $(ECO_DIR)/gds_layers.txt
+	cat $(ECO_DIR)/gds_layers.txt
