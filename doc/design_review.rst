@@ -7,8 +7,9 @@ that covers it. Rows R1 to R12 come from the review of the plan, rows C1
 to C4 from a second review of the refined architecture, rows D1 to D8
 from the closure of the routed layout, rows X1 to X3 from the review of the
 plan of the four-lane derivative ``vsu_x4``, row X4 from its integration
-notes, and rows Y1 to Y5 from the review of the placement rules of release
-1.2.
+notes, rows Y1 to Y5 from the review of the placement rules of release
+1.2, and rows Z1 to Z5 from the review of the spare cells and the metal-only
+ECO path of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +300,66 @@ notes, and rows Y1 to Y5 from the review of the placement rules of release
      - serious
      - The lock holds the two limits files only.
      - lock check in CI (``make test``) and in both sign-off runs
+   * - Z1
+     - Spare scan flops created before stitching give the stitcher flops whose
+       clock reaches no clock port; created after it, about 48 spare flops sit
+       in no chain and the chain checks fail. A spare flop used by an ECO and
+       left outside every chain loses full scan.
+     - serious
+     - Clusters are created after stitching. The layout check and the scan
+       shift's chain reader pass over exactly the ``spare_`` flops whose
+       clock is on a tie cell and still require every other scan flop in a
+       chain. The ECO stage splices a used flop into the nearest chain of its
+       domain.
+     - layout check (CI) and scan shift on the base (signoff-i), scan shift
+       through the spliced chain on the rehearsal (eco-rehearsal-b); both
+       checks seen to fail on three bad inputs (Spare cell check record)
+   * - Z2
+     - ``vsu_x4`` runs the placement, setup, scan, scenes, trunk, finishing,
+       GDS and view scripts of ``vsu``. A spare step in the shared placement
+       script gives ``vsu_x4`` spares unseen by CI, and one list of own checks
+       fails the spare check on ``vsu_x4``.
+     - serious
+     - ``vsu_x4`` places with its own copy of the released placement script,
+       which its make file names, and the own checks are listed per level.
+       ``vsu`` reads the trunk groups of ``vsu_x4`` and adds its spare, trunk
+       and ECO steps in files of its own, so no script that ``vsu_x4`` runs
+       changed.
+     - rebuild of ``vsu_x4`` to the sums of release 1.1 with the release
+       bars (signoff-x4-e); the make commands of ``vsu_x4`` differ from
+       release 1.2 only in the name of the byte-identical placement copy
+       (Sign-off record)
+   * - Z3
+     - Clusters only south of the SRAM row (72.6 um up a 115.6 um core)
+       leave the west zone's cells near the north edge at least 43 um from a
+       cluster.
+     - serious
+     - Three staggered lines of clusters under the SRAM row and two centres in
+       the west zone up to the north edge; the cover is checked from every
+       row site, the pocket between the write buffer and the mask buffer
+       included.
+     - spare check on the routed database (signoff-i: worst site 28.2 um),
+       seen to fail with one cluster removed
+   * - Z4
+     - The scan flop has D, SI, SE, CLK and QN only, so it takes no reset
+       net, and the nearest leaf is usually behind an unrelated clock gate or
+       near the fabric or raw core reset.
+     - serious
+     - The change list counts the gate ahead of D and names the clock leaf by
+       its clock gate or as ungated, and the stage takes the synchronized
+       reset of the flop's own domain. Any other gate or domain is refused.
+     - rehearsal's equivalence and crossings checks (eco-rehearsal-b); the
+       stage's refusals were seen on a wrong domain's reset, the raw core
+       reset, an unknown clock form, a gate ahead of D without the reset and a
+       non-gate named as the clock gate
+   * - Z5
+     - ``signoff run --only`` always ends in SIGNOFF PARTIAL, and the checks
+       an ECO would list leave out gate simulation, crossings, bench,
+       constraints, exceptions, placement, goals and lock.
+     - serious
+     - The ECO is the configuration ``vsu_eco`` with its locked limits, the
+       patched RTL, its synthesis and the patched bench, run whole by ``make
+       eco-signoff``. The negative cases run apart.
+     - SIGNOFF PASS of ``vsu_eco`` on the rehearsal (eco-rehearsal-b), the
+       frozen check failing on a copy with one cell moved, equivalence
+       refuted against the unpatched RTL

@@ -1,8 +1,8 @@
 Gila-VSU integration
 ====================
 
-.. |run| replace:: route-lanes2-e
-.. |commit| replace:: 2ade957
+.. |run| replace:: signoff-i
+.. |commit| replace:: e9ebd86
 
 The die carries sixteen Gila-VSU blocks, one beside each vector core. Each is
 a 4:1 strip with the memory fabric to its south and its vector core to its
@@ -11,17 +11,16 @@ grid. The ports and registers are specified in the Gila-VSU interface
 specification, and this document gives what the chip must meet and what it may
 rely on where it places, powers, clocks, resets and tests the block.
 
-Figures come from the routed layout of run |run| (commit |commit|) and from the
-views that ``make views`` wrote from it, unless they name another run. Run
-route-lanes2-d (commit 2b2d509) gave the same layout as |run| at every stage up
-to the final DEF, so the static IR drop that the sign-off command's ir check
-found on it, recorded in the run record Static IR drop, holds for |run|. The
-workload power and the sign-off figures are from the whole sign-off run of
-|run| (signoff-e), recorded in the run record Sign-off. The sign-off command's
-clock arrival was read on route-lanes2-c only. Release 1.2 changed the
-placement rules below and no layout or view: its sign-off runs (signoff-g for
-``vsu``, signoff-x4-c for ``vsu_x4``) rebuilt both layouts to the sums of
-their releases.
+Figures for ``vsu`` come from the routed layout of release 1.3, built and
+signed off by run |run| (``make signoff`` at commit |commit|), and from the
+views that ``make views`` wrote from it in the same run, unless they name
+another run. The static IR drop, the workload power and the sign-off figures
+are those of that run's sign-off, recorded in the run record Sign-off.
+Release 1.3 put spare cells into the layout of ``vsu`` and kept its outline,
+pins, floorplan, power grid and reserved tracks, so the LEF's pins and the
+placement rules below are those of release 1.2, while the timing models, the
+netlist and the clock arrivals are new. The figures of ``vsu_x4`` are those of
+release 1.1, whose layout release 1.3 keeps.
 
 Outline and placement
 ---------------------
@@ -126,7 +125,8 @@ which is a property of the platform. FS fails the same way on the horizontal
 layers (M4 needs 24 mod 48, M6 32 mod 64), S on both, and the rotations would
 turn the pin layers across their routing direction. The LEF has no SYMMETRY
 statement, which allows the N orientation only, in agreement with the rule.
-The views are those of releases 1.0 and 1.1, unchanged.
+The pins and reserved tracks of ``vsu`` are those of release 1.0, and those of
+``vsu_x4`` of release 1.1.
 
 ``make views-readback`` and ``make signoff`` run the placement check on the
 LEF and reserved track list of the views. It places the block at four origins
@@ -166,7 +166,9 @@ each pin.
      - 16,395, up to 20 nm
 
 The counts are over the four origins. The runs are recorded in the run record
-Own checks, with the FN figures by layer.
+Own checks, with the FN figures by layer. They were made on the views of
+release 1.2; the first row for ``vsu`` was made again on the views of |run|
+with the same result.
 
 The memory fabric's ports should be placed below the south pins of the manager
 they connect to, and the vector core's descriptor ports above the north centre,
@@ -294,13 +296,13 @@ to those pins is the chip's, counted by the chip on top of the block's share.
    * - Figure
      - Value
    * - workload power at TT (estimate, see below), |run|
-     - 123.7 mW, 177 mA per rail at 0.70 V, about 7.7 mA for each of the 23
+     - 124.0 mW, 177 mA per rail at 0.70 V, about 7.7 mA for each of the 23
        straps of a rail
-   * - block's static IR drop, route-lanes2-d
+   * - block's static IR drop, |run|
      - 1.97% (13.8 mV) on VDD and 1.80% (12.6 mV) on VSS, both worst at the
        write buffer regfile ``u_wr_buf.g_half[0]``, within the block's 2.5%
    * - leakage at SS, TT and FF, |run|
-     - 2.875, 2.506 and 2.486 mW, of which the SRAMs give 2.45 mW
+     - 2.929, 2.514 and 2.491 mW, of which the SRAMs give 2.45 mW
 
 Routing over the block
 ----------------------
@@ -365,28 +367,28 @@ latency in their arcs, so top-level timing with them shows any mismatch.
      - Port registers, earliest to latest (ps)
    * - SS
      - ``core_clk``
-     - 264.7
-     - 247.2 to 282.0 (1,716 registers)
+     - 273.9
+     - 253.8 to 283.7 (1,716 registers)
    * - TT
      - ``core_clk``
-     - 216.6
-     - 204.8 to 229.1
+     - 222.9
+     - 210.4 to 230.0
    * - FF
      - ``core_clk``
-     - 192.8
-     - 184.4 to 202.8
+     - 197.4
+     - 187.7 to 204.0
    * - SS
      - ``fabric_clk``
-     - 69.5
-     - 67.3 to 70.1 (155 registers)
+     - 83.7
+     - 81.5 to 84.5 (155 registers)
    * - TT
      - ``fabric_clk``
-     - 55.6
-     - 53.6 to 56.4
+     - 65.7
+     - 64.2 to 66.5
    * - FF
      - ``fabric_clk``
-     - 48.7
-     - 46.8 to 49.6
+     - 56.5
+     - 55.2 to 57.3
 
 The table gives the views of run |run|. The arrivals are taken midway between
 early and late with the block's 5% derates, from the pin with no driver, on the
@@ -394,11 +396,16 @@ parasitics of the views. The sign-off command reads a later arrival. On run
 route-lanes2-c, where the views gave a ``core_clk`` mean of 271.4 ps at SS, it
 read 290.0 ps, because its own extraction gives the wires about 6% more
 capacitance (8.7 ps of the difference) and its constraints put a BUFx4 driver
-on the clock pin (the other 9.9 ps). Its figure for |run| was not read.
+on the clock pin (the other 9.9 ps). On run |run| its clocks check read a
+mean of 303 ps over the 1,742 port registers of ``core_clk`` at SS and 94.2 ps
+over the 155 of ``fabric_clk``. The views of release 1.3 put the means at SS
+9.2 ps (``core_clk``) and 14.2 ps (``fabric_clk``) later than those of
+release 1.2, since the tree was built again on the placement with the spare
+cells, the fabric tree with one level more (run record Spare base).
 
 A neighbour's port registers must be clocked within 30 ps of the block's mean
 arrival at every corner. That is the window to which the block's own port
-registers are held, and they lie at most 17.5 ps from the mean on run |run|.
+registers are held, and they lie at most 20.1 ps from the mean on run |run|.
 An offset inside the window is taken from the outside budget on one side and
 added on the other, and top-level timing with the models checks the result.
 
@@ -541,9 +548,11 @@ mean arrival of the chain's clock. The scan flops have only an inverted output
 (QN), and pattern generation takes each flop's polarity along a chain from the
 netlist. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
-The scan inputs have the least hold margin of the block: +4.4 ps at FF from
-``scan_in[2]`` to the scan input of its first flop (run signoff-e), with the
-minimum input delay of 0 from the mean clock arrival. Flat timing at the chip
+The scan inputs have the least hold margin of the block: +8.7 ps at FF from
+``scan_in[9]`` to the scan input of its first flop (run |run|), with the
+minimum input delay of 0 from the mean clock arrival. The layout gives each
+flop behind a scan input 12 ps of hold in its own timing. Release 1.2 did not,
+and left +4.4 ps there. Flat timing at the chip
 can read hold inside a block a few picoseconds worse than the block alone, so
 the chip must deliver ``scan_in`` no earlier than that, or add its own delay
 on the scan inputs.
@@ -552,6 +561,150 @@ The block's timing holds ``scan_en`` and ``test_mode`` constant in both modes,
 so their own transitions are not timed. The chip's test controller must let
 ``scan_en`` settle before the capture edge. Capture with ``test_mode`` = 1 and
 ``scan_en`` = 0 is not a sign-off mode of the block.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.3 the base layers of ``vsu`` carry spare cells, so that a later
+change to its logic can be made in the metal layers alone, for all sixteen
+copies at once. ``vsu_x4`` has none yet.
+
+The spares stand in 51 clusters of the same 31 RVT cells. The mix follows the
+functions that the design itself uses most (inverters, buffers, NAND, NOR,
+AND, OR and the AOI/OAI22 cells that synthesis takes for its multiplexers),
+with the XOR and XNOR, AOI21 and OAI21 cells that a small fix needs, a stronger
+buffer for a longer new net or a hold repair, one scan flop of the design's own
+type, and the tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16
+
+   * - Kind
+     - Cell
+     - A cluster
+     - The block
+   * - inv
+     - INVx2_ASAP7_75t_R
+     - 4
+     - 204
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 4
+     - 204
+   * - buf4
+     - BUFx4f_ASAP7_75t_R
+     - 1
+     - 51
+   * - nand2
+     - NAND2x1_ASAP7_75t_R
+     - 3
+     - 153
+   * - nor2
+     - NOR2x1_ASAP7_75t_R
+     - 3
+     - 153
+   * - and2
+     - AND2x2_ASAP7_75t_R
+     - 2
+     - 102
+   * - or2
+     - OR2x2_ASAP7_75t_R
+     - 2
+     - 102
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 51
+   * - xnor2
+     - XNOR2x1_ASAP7_75t_R
+     - 1
+     - 51
+   * - aoi21
+     - AOI21x1_ASAP7_75t_R
+     - 2
+     - 102
+   * - oai21
+     - OAI21x1_ASAP7_75t_R
+     - 2
+     - 102
+   * - aoi22
+     - AOI22x1_ASAP7_75t_R
+     - 1
+     - 51
+   * - oai22
+     - OAI22x1_ASAP7_75t_R
+     - 2
+     - 102
+   * - dff
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - 51
+   * - tielo
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - 51
+   * - tiehi
+     - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 51
+
+Together they take 164.3 um2, 1.35% of the standard-cell area with taps and
+fill aside. The clusters lie on three staggered lines under the SRAM row, 11,
+35 and 67 um above the core's south edge, with 16, 17 and 16 centres at a pitch
+of 28.755 um (the middle line half a pitch over, its end centres 3 um inside
+the core), and on two centres in the west zone 10 um from the core's west edge
+at 85 and 105 um. The lines keep clear of the trunk band at the core's middle.
+Every row site lies within 30 um (Manhattan) of a cluster's centre; the worst
+is 28.2 um, in the rows between the write buffer and the mask buffer.
+
+Each cluster's TIELO drives every input of its spares, the flop's D, SI, SE and
+CLK included, and no spare output is connected. The TIEHI has no load and gives
+an ECO a constant 1. A spare flop is therefore no sink of the clock tree and in
+no scan chain. Instances are named ``spare_<cluster>_<kind>_<k>`` with clusters
+``r0c00`` to ``r2c15`` on the lines and ``r3c00`` and ``r4c00`` in the west
+zone, and each tie net ``spare_<cluster>_low``. AOI22, OAI22 and the scan flop
+are padded like every other cell with five or more signal pins. The spares add
+leakage only.
+
+A metal-only ECO
+~~~~~~~~~~~~~~~~
+
+A change to the logic of ``vsu`` after tape-out is made as follows:
+
+#. The change is written in the RTL and the testbench, kept as patches that
+   make applies to copies, and the patched RTL is synthesized.
+#. A change list names each new gate by function (a kind of the mix) and its
+   connections to nets of the signed-off netlist or to new nets, and each
+   existing input pin that moves to a new net.
+#. ``make eco-final`` starts from the signed-off final layout, never
+   rebuilding it. It takes the nearest free spare of each function, rewires
+   it, and routes only the nets whose pins changed while every other net keeps
+   its wires. Every cell keeps its master, place and orientation.
+#. A new register takes a spare flop. Its reset goes through a spare gate
+   ahead of D from the synchronized reset of its own domain, and its clock
+   from the nearest leaf of the clock gate that the patched synthesis gives
+   the register, or of the ungated tree. The stage refuses any other gate or
+   domain. The flop is spliced into the nearest chain of its domain.
+#. Touched pins keep 10 ps of hold at FF, with spare buffers where needed.
+#. The base's finishing, GDS and view scripts end the stage, and ``make
+   eco-signoff`` runs the whole sign-off of the configuration ``vsu_eco``
+   (the locked limits of ``vsu`` and no cell added, removed, moved or
+   resized, with the used spare flop excepted from the clock tree) and the own
+   checks of ``vsu``.
+
+The chip takes the new GDS, LEF and timing views of the block. The base layers,
+the pins and the outline are those of the release.
+
+The procedure was proved once on a rehearsal change that is not shipped: a
+sticky AHB error flag in bit 3 of STATUS, which took one spare flop and six
+spare gates (three NAND2, two NOR2 and an AND2) from four clusters near the
+AHB slave. On the base of run |run| it reached SIGNOFF PASS as ``vsu_eco``
+with no cell added, removed, moved or resized and 21 nets routed again (run
+eco-rehearsal-b). Its GDS differs from the base's on M2 to M7 and V1 to V6
+only, and its setup slack fell by 1.1 ps on the fabric reset path, whose
+reset net the new flop's gate loads. The shipped views remain those of the
+base.
 
 Hand-off views
 --------------
@@ -606,8 +759,8 @@ The Liberty models follow these conventions:
   and combinational arcs do not, so the chip must derate the block's cell
   delays like those of any other cell (0.95 early, 1.05 late) and must not
   derate checks.
-- The area is the outline, 54,414.9 um2. The cells and SRAMs inside cover
-  23,920.2 um2.
+- The area is the outline, 54,414.9 um2. The standard cells, taps and SRAMs
+  inside cover 24,457.0 um2 on run |run| (12,210.2, 98.1 and 12,148.8 um2).
 - The leakage is the block's at the corner, with the SRAMs' typical figure at
   every corner.
 - The models are of the functional mode. Scan shift has no model and is timed
@@ -616,7 +769,8 @@ The Liberty models follow these conventions:
 The SPEF is one for all corners because the kit has one set of RC rules. It is
 the router's extraction, which differs from the sign-off command's net by net.
 On ``desc_valid`` the router gave 6.52 fF against the sign-off command's
-6.91 fF on run route-lanes2-c, and 7.01 fF against 6.09 fF on run |run|.
+6.91 fF on run route-lanes2-c, 7.01 fF against 6.09 fF on run route-lanes2-e,
+and 7.76 fF against 7.45 fF on run |run|.
 
 Read-back of the views
 ----------------------
@@ -644,25 +798,26 @@ not repeated there. Results for the views of run |run|:
        and ready ports of the three managers, descriptor and completion,
        AHB-Lite address, data, ready, response and ``fabric_rst_n``) was
        compared with the flat routed netlist and SPEF. The model is at most
-       0.1 ps more optimistic than the flat block at both corners, and 29 of
+       0.1 ps more optimistic than the flat block at both corners, and 30 of
        the 36 figures of each corner agree within 1 ps. The rest are
-       pessimistic, by up to 13.7 ps (SS) and 9.3 ps (FF), the most on hold
+       pessimistic, by up to 13.8 ps (SS) and 9.3 ps (FF), the most on hold
        of ``desc_data`` and ``ahb_hrdata``.
    * - SPEF
-     - Read onto ``vsu.v`` in OpenSTA, it annotates every driven net but 18
-       adder carry outputs (``CON``) that drive nothing.
+     - Read onto ``vsu.v`` in OpenSTA, it annotates every driver but 16
+       adder carry outputs (``CON``) and the 1,530 outputs of free spare
+       cells, which drive nothing.
    * - SDC
      - ``vsu_func.sdc`` and ``vsu_shift.sdc`` read in OpenSTA on ``vsu.v``
        with 0 warnings and 0 errors, each with both clocks. Reading the
        netlist itself warns once for the tap cells, which have no timing
        view.
    * - rule report
-     - 0 clock trunk wires below M6 beyond pin access (all 96 trunk nets
-       routed), 0 of the 42,601 listed cells without padding, 0 block shapes
+     - 0 clock trunk wires below M6 beyond pin access (all 104 trunk nets
+       routed), 0 of the 42,795 listed cells without padding, 0 block shapes
        on reserved tracks
 
 Each read-back was seen to fail once on a bad input made from the views of run
-|run|. The LEF with one pin moved by 1 um and the outline made 1.08 um taller
+route-lanes2-e (release 1.0). The LEF with one pin moved by 1 um and the outline made 1.08 um taller
 failed on both. The abstract as written, before the reserved tracks are cut
 out, failed with 390 of the 456 M6 tracks and 406 of the 1,802 M7 tracks
 blocked. The FF model compared with the flat block at SS failed, up to
@@ -725,7 +880,7 @@ registers, the scan conditions and the conventions of the timing models.
      - M6 456, M7 1,802
      - M6 473 (up to y = 121.936), M7 1,870 (up to x = 479.568)
    * - workload power at TT (estimate)
-     - 123.7 mW, 177 mA a rail
+     - 124.0 mW, 177 mA a rail
      - 133.4 mW, 191 mA a rail at 0.70 V, about 7.9 mA for each of the 24 straps
        of a rail
    * - block's static IR drop
@@ -733,26 +888,26 @@ registers, the scan conditions and the conventions of the timing models.
      - 2.14% VDD (15.0 mV), 2.18% VSS (15.3 mV), both at
        ``u_wr_buf.g_half[1]``
    * - ``core_clk`` mean arrival at the registers, SS, TT, FF (ps)
-     - 264.7, 216.6, 192.8
+     - 273.9, 222.9, 197.4
      - 259.9, 214.2, 191.3
    * - ``fabric_clk`` mean arrival, SS, TT, FF (ps)
-     - 69.5, 55.6, 48.7
+     - 83.7, 65.7, 56.5
      - 70.6, 55.5, 47.7
    * - port registers from the ``core_clk`` mean at SS
-     - at most 17.5 ps
+     - at most 20.1 ps
      - at most 21.8 ps (253.1 to 281.7 ps over 1,716 registers)
    * - cells (synthesized, placed, routed)
-     - 66,278, 72,495, 78,988
+     - 66,278, 74,076, 80,878, the 1,581 spare cells included
      - 78,789, 85,700, 92,747
    * - hold at FF, scan inputs
-     - +4.4 ps (``scan_in[2]``)
+     - +8.7 ps (``scan_in[9]``)
      - worst hold +6.4 ps at FF (regfile data pins), so the scan inputs
        have at least that
    * - timing models
      - ``vsu_SS.lib`` and the like, area 54,414.9 um2
      - the same names in ``build/vsu_x4/views``, area 58,533.8 um2
    * - leakage at SS, TT and FF
-     - 2.875, 2.506, 2.486 mW
+     - 2.929, 2.514, 2.491 mW
      - 2.941, 2.514, 2.490 mW
 
 The M8 straps of ``vsu_x4`` start 4.4 um higher than those of ``vsu``, so that
@@ -766,8 +921,9 @@ LEF and GDS are both 479.628 x 122.040 um with all 1,460 signal pins matched,
 open. The models are at most 0.1 ps more optimistic than the flat block at SS
 and at FF, with 26 (SS) and 27 (FF) of the 36 figures within 1 ps and the rest
 pessimistic by up to 20.1 ps (SS, hold of ``desc_data``) and 9.9 ps (FF).
-The SPEF leaves 35 drivers unannotated and none partly (18 on ``vsu``, all
-adder carry outputs that drive nothing; the 35 were not listed by name). Both
+The SPEF leaves 35 drivers unannotated and none partly (the 35 were not
+listed by name; on ``vsu`` of release 1.0 they were 18 adder carry outputs
+that drive nothing). Both
 SDCs read with 0 warnings and 0 errors. The read-backs were not made to fail
 again on bad inputs of this level; their failures on bad inputs are those
 recorded above for ``vsu``.
@@ -802,6 +958,9 @@ Open items
 - The views' parasitics are the router's extraction, which read the
   ``core_clk`` mean arrival 8.7 ps earlier at SS than the sign-off command's
   extraction on run route-lanes2-c.
-- The sign-off command's clock arrival at the port registers was read on run
-  route-lanes2-c only, not on |run|.
+- The sign-off command reads the ``core_clk`` mean at the port registers
+  later than the views do, 303 ps against 272.9 ps at SS on run |run|; its
+  own extraction and the driver that its constraints put on the clock pin
+  account for about 19 ps of that on run route-lanes2-c, and the rest was
+  not split on |run|.
 - Scan shift and capture have no timing model.

@@ -5,8 +5,8 @@ The rehearsal takes the metal-only ECO path of release 1.3 once through a
 small change in control logic: the case ``tests/cases/eco_rehearsal``, built
 as the configuration ``vsu_eco`` on the spare base of ``vsu`` (the final
 layout of ``vsu`` with its 51 spare clusters). This record gives the change,
-its patches and change list, and the runs on the sources. The layout ECO is
-recorded below once its stage has run.
+its patches and change list, the runs on the sources, and the layout ECO with
+its sign-off.
 
 The change
 ----------
@@ -251,9 +251,180 @@ The stage reported hold of 102.4 ps at the port buffer of
 ``ahb_hrdata[3]``, 27.2 ps at the flop's D and 30.7 ps at its SI, and the worst
 hold of the leaf's registers moved from 15.7 to 15.9 ps.
 
+Refusals
+--------
+
+The stage was run with ``make eco-layout`` on the base of signoff-i with five
+change lists made from the rehearsal's by one ``sed`` substitution each, into
+scratch folders. Each stopped while reading the change list, before it
+changed the database, with exit status 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Change to the flop's line or the gate ahead of D
+     - Message
+   * - clock ``ungated:core_clk``, reset ``_045093_`` (the fabric domain's)
+     - ``_045093_ is not the synchronized reset of core_clk (_029280_ or a
+       buffered copy)``
+   * - clock ``ungated:core_clk``, reset ``core_rst_n`` through the gate
+       ahead of D
+     - ``core_rst_n is not the synchronized reset of core_clk (_029280_ or a
+       buffered copy)``
+   * - clock ``fabric_clk``
+     - ``clock takes gate:<clock gate> or ungated:<clock port>, not
+       fabric_clk``
+   * - the gate ahead of D takes ``_032020_`` in place of the reset
+     - ``the gate ahead of D (error_d) does not take the reset``
+   * - clock ``gate:output849``, a port buffer
+     - ``output849 is no clock gate``
+
 Layout ECO
 ----------
 
-To be added from the stage's own run: the spares taken, the nets routed, the
-hold cells, the frozen figures, the sign-off of ``vsu_eco`` and the own checks
-on the ECO build.
+``make eco-signoff`` ran from a clean checkout of commit e9ebd86, on a build
+folder that held the final layout of run signoff-i (its final DEF and netlist
+with the sums of release 1.3, copied in with the kit and the base's
+synthesis). It patched the sources, synthesized them (66,650 cells), ran the
+ECO stage, the finishing, GDS and view scripts, checked the frozen names, and
+ran the whole sign-off command on ``vsu_eco`` with ``--record`` and then the
+own checks of ``vsu``, and ended with exit status 0 (run eco-rehearsal-b).
+
+The stage took the same spares as the trial run, hung the flop on
+``clknet_leaf_0_fabric_clock_root4492`` (18.9 um away) with reset
+``_045093_``, and spliced it into the chain before
+``u_ahb_regs.data_active``. It routed 21 nets again in one round with no
+router violation (the 14 nets whose pins changed, the 7 new nets) and kept
+every one of the 246,511 cells at its master, place and orientation, in 19 s
+of stage time:
+
+.. code-block:: text
+
+   eco: ahb_error clock ungated:fabric_clk (fabric_clk), leaf clknet_leaf_0_fabric_clock_root4492 at 18.9 um, reset _045093_, chain before u_ahb_regs.data_active$_SDFF_PP0_
+   eco: route call 1, 0 violations
+   eco: 246511 cells kept their master, place and orientation
+   eco: 21 nets rerouted
+
+   pin                                                           hold_base   hold_eco  setup_eco
+   output849/A                                                       102.7      101.4      493.4
+   u_ahb_regs.data_active$_SDFF_PP0_/SI                               22.9       55.3     2213.4
+   spare_r1c01_dff_0/D                                                 new       24.4     1486.5
+   spare_r1c01_dff_0/SI                                                new       30.7     2278.8
+   leaf registers, worst hold: 15.7 ps before, 15.9 ps after
+
+No touched pin came under the stage's 10 ps of hold, so no hold cell was
+needed. The rerouted nets are ``_003959_``, ``_016407_``, ``_016450_``,
+``_032020_``, ``_032068_``, ``_032097_``, ``_045093_``,
+``clknet_leaf_0_fabric_clock_root4492``, ``net3647``, ``net5589``, the four
+tie-low nets of the clusters used, and the seven ``eco_`` nets.
+
+Sign-off of vsu_eco
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS eco_frozen_names: spare_r1c01_dff_0
+   PASS  frozen       5 of 5 items passed, 280 s
+   PASS  equiv        6 of 6 items passed, 460 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS vsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   scan-shift       PASS     scan_shift         200 bits through each of 16 chains of up to 1087 flops, 1287 shifts
+   spare-check      PASS     spare_usage        7 spares used (spare_r0c01_nand2_0, spare_r0c01_nand2_1, spare_r0c01_nor2_0, spare_r0c01_nor2_2, spare_r1c00_and2_1, spare_r1c01_dff_0, spare_r2c00_nand2_0), 1,574 free
+
+The frozen check found 0 changes of the base layers, pins, outline and clock
+tree but the one that ``except`` names, and 0 cells added, removed, resized
+or moved, with 21 nets rerouted. The equiv check proved the final netlist
+equal to the patched synthesis at all 16,451 registers, and the rtl check
+proved it equal to the patched RTL at all 566 outputs and at 16,305 of the
+16,451 register next states, leaving 146 of 51,454 compare points to random
+cycles, as on the base. The crossings check passed with the new fabric
+register. The bench ran the patched bench, all twelve runs in BENCH PASS. The
+scan shift went through the chain that holds the spliced flop, and every own
+check of ``vsu`` passed, with the spare check listing the seven spares used.
+The rule report stayed at 0, 0, 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - base (signoff-i)
+     - ECO (eco-rehearsal-b)
+   * - setup slack, SS
+     - +8.1 ps, ``fabric_rst_n``
+     - +7.0 ps, the same path
+   * - hold slack, FF
+     - +8.7 ps, ``scan_in[9]``
+     - +8.6 ps, the same path
+   * - clock insertion, skew (own check)
+     - 323.1 ps, 34.1 ps
+     - 323.1 ps, 34.1 ps
+   * - fabric clock sinks (clocks check)
+     - 155 port registers
+     - 156 port registers
+   * - workload power, IR drop
+     - 124.04 mW, 1.97% and 1.80%
+     - 124.04 mW, 1.97% and 1.80%
+   * - wire length
+     - 649,829 um
+     - 650,069 um
+
+The setup path lost 1.1 ps because the ECO's AND2 hangs on the fabric
+reset's net ``_045093_``, so its OR2 drives three loads and 4.73 fF where it
+drove two and 3.49 fF, and takes 1.0 ps longer.
+
+GDS layers
+~~~~~~~~~~
+
+``make eco-gds-layers`` compared the final GDS of the ECO with that of the
+base, both merged with the cells' layouts, layer by layer (the merged shapes'
+XOR):
+
+.. code-block:: text
+
+   layer      name   base shapes    differing       area um2
+   18/0       V0         4578207            0          0.000
+   19/0       M1          915935            0          0.000
+   20/0       M2          400445           96          0.616
+   21/0       V1         4097894          109          0.035
+   ...
+   70/0       M7           11408            5          1.987
+   75/0       V7           11046            0          0.000
+   80/0       M8              12            0          0.000
+   90/0       M9              46            0          0.000
+   layers that differ: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+Every layer of the kit's map numbered up to 19 (M1 and all under it), V7, M8, V8
+and M9 are unchanged, as are the pin layers. The rehearsal therefore changes
+the masks of M2 to M7 and V1 to V6 only.
+
+Negative cases
+~~~~~~~~~~~~~~
+
+Both ran on the build of eco-rehearsal-b after its sign-off, in its
+checkout:
+
+.. code-block:: text
+
+   make eco-equivalence-negative
+   PASS eco_unpatched_equivalence: build/vsu_eco/6_final.v differs from the unpatched RTL
+
+   make eco-frozen-moved
+   move_cell: _067602_ (INVx1_ASAP7_75t_R) from x 264546 to 264600
+   FAIL  frozen       4 of 5 items passed, 124 s
+           fail base_layers: 2 changes: _067602_ (INVx1_ASAP7_75t_R gone from 264.546 18.09 MX), _067602_ (INVx1_ASAP7_75t_R new at 264.6 18.09 MX)
+   SIGNOFF FAIL vsu_eco (not signed off): 0 passed; failed: frozen; ...
+   PASS frozen_moved: the frozen check fails with cells_moved = 1
+
+The checker refuted the ECO netlist against the unpatched RTL at
+``ahb_hrdata[3]``. The copy with one inverter moved by one site failed the
+frozen check on the base layers, with ``cells_moved`` at 1.
+
+Earlier run
+~~~~~~~~~~~
+
+The same target ran once on the base of spare-d (run eco-rehearsal-a), with
+the same spares, nets and frozen figures, and ended in SIGNOFF FAIL for
+``vsu_eco`` on the clock slew of 75.0 ps that the base itself failed in run
+signoff-h; every other check passed.

@@ -411,3 +411,157 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - 13,796
      - 92,622
      - `Layout of vsu_x4 <vsu_x4_layout.rst>`_ (rule report 1, 0, 0; not adopted)
+   * - spare-a
+     - working tree of 2337991
+     - ``vsu`` with 51 spare clusters: whole flow to GDS, own checks, sign-off checks but DRC
+     - +38.5 at placement; sign-off slack failed on hold only
+     - 0 sign-off
+     - -2.6 at FF, sign-off (``scan_in[1]``)
+     - 0 at the end of global route
+     - 0 router violations
+     - 12,210
+     - 80,868 and 3,364 taps
+     - `Spare base <spare_base.rst>`_ (rule report 10, 0, 0; SRAM lead 50.4 ps)
+   * - spare-b
+     - working tree after 2337991, trunk groups of ``vsu_x4``
+     - ``vsu``: from routing
+     - not read
+     - not read
+     - not read
+     - 0 at the end of global route
+     - 0 router violations
+     - not read
+     - not read
+     - `Spare base <spare_base.rst>`_ (trunk wiring 2 pieces; ECO stage stopped on a script fault)
+   * - spare-c
+     - working tree after 2337991, trunk nets rerouted alone, SRAM clock trims
+     - ``vsu``: from routing to GDS
+     - not read
+     - not read
+     - not read
+     - 0 at the end of global route
+     - 0 router violations
+     - not read
+     - not read
+     - `Spare base <spare_base.rst>`_ (rule report 0, 0, 0; SRAM lead -5.4 to 39.0 ps)
+   * - spare-d
+     - 0819bac (working tree before the commit)
+     - ``vsu``: from the ECO stage to GDS, sign-off slack, clocks and electrical checks
+     - +8.1 sign-off (``fabric_rst_n`` to the fabric reset synchronizer)
+     - 0 sign-off
+     - +5.7 at FF, sign-off; +8.7 behind the scan inputs
+     - 0 at the end of global route
+     - 0 router violations
+     - 12,210
+     - 80,878 and 3,364 taps
+     - `Spare base <spare_base.rst>`_ (clock slew 75.0 ps at TT on one leaf, found by signoff-h)
+   * - signoff-x4-d
+     - 86a05b5, clean checkout
+     - ``vsu_x4``: GDS, views, whole sign-off in release mode, own checks
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 13,810 (sign-off, standard cells)
+     - 92,747 and 3,683 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 30, record 19 of 19, DEF and netlist equal to release 1.1)
+   * - signoff-h
+     - 690a1d3, clean checkout
+     - ``vsu``: GDS, views, whole sign-off with ``--record``, own checks
+     - +8.1 sign-off
+     - 0 sign-off
+     - +5.7 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - 12,210 (sign-off, standard cells)
+     - 80,878 and 3,364 taps
+     - `Spare base <spare_base.rst>`_ (SIGNOFF FAIL: clock slew 75.0 ps at TT on one chained leaf; sums of spare-d)
+   * - spare-e
+     - working tree after 690a1d3, chained leaf split by a buffer
+     - ``vsu``: from the ECO stage to GDS, own clock check
+     - not read
+     - not read
+     - not read
+     - 0 at the end of global route
+     - 0 router violations
+     - not read
+     - not read
+     - `Spare base <spare_base.rst>`_ (insertion 376.2 ps, skew 87.2 ps; not adopted)
+   * - spare-f
+     - e9ebd86 (working tree before the commit)
+     - ``vsu``: from the ECO stage to GDS, own checks
+     - not read
+     - not read
+     - 12.4 behind the scan inputs, flow
+     - 0 at the end of global route
+     - 0 router violations
+     - 12,210
+     - 80,878 and 3,364 taps
+     - `Spare base <spare_base.rst>`_ (rule report 0, 0, 0; insertion 323.1 ps; sums of release 1.3)
+   * - signoff-i
+     - e9ebd86, clean checkout
+     - ``vsu``: GDS, views, whole sign-off with ``--record``, own checks
+     - +8.1 sign-off
+     - 0 sign-off
+     - +8.7 at FF, sign-off
+     - 0 at the end of global route
+     - 0, and the sign-off DRC passes
+     - 12,210 (sign-off, standard cells)
+     - 80,878 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 29, DEF and netlist equal to release 1.3, spare check passes)
+   * - signoff-x4-e
+     - e9ebd86, clean checkout
+     - ``vsu_x4``: GDS, views, whole sign-off in release mode, own checks
+     - +4.4 sign-off
+     - 0 sign-off
+     - +6.4 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 13,810 (sign-off, standard cells)
+     - 92,747 and 3,683 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 30, record 19 of 19, DEF and netlist equal to release 1.1)
+   * - release-1.3-vsu
+     - 5bbdb75, the checkout of signoff-i
+     - ``vsu``: the release bars on the build of signoff-i
+     - +8.1 sign-off
+     - 0 sign-off
+     - +8.7 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 12,210 (sign-off, standard cells)
+     - 80,878 and 3,364 taps
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 30, record 19 of 19)
+   * - eco-rehearsal-a
+     - working tree after 0819bac, on the base of spare-d
+     - ``vsu_eco``: ECO stage, GDS, views, whole sign-off with ``--record``, own checks
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations
+     - 12,210
+     - 80,878 and 3,364 taps
+     - `ECO rehearsal <eco_rehearsal.rst>`_ (SIGNOFF FAIL on the base's clock slew; frozen, equivalence and own checks pass)
+   * - eco-rehearsal-b
+     - e9ebd86, clean checkout, on the base of signoff-i
+     - ``vsu_eco``: ECO stage, GDS, views, whole sign-off with ``--record``, own checks
+     - +7.0 sign-off
+     - 0 sign-off
+     - +8.6 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 12,210 (sign-off, standard cells)
+     - 80,878 and 3,364 taps
+     - `ECO rehearsal <eco_rehearsal.rst>`_ (SIGNOFF PASS 30, frozen 0 cells added, removed, moved or resized, 21 nets rerouted)
+   * - release-1.2-slack
+     - 5e02bad, clean checkout
+     - ``vsu`` of release 1.2 rebuilt to GDS and views, the sign-off command's slack check alone
+     - +22.5 sign-off
+     - 0 sign-off
+     - +4.4 at FF, sign-off
+     - not read
+     - not read
+     - not read
+     - 78,988 and 3,364 taps
+     - `Spare base <spare_base.rst>`_ (sums of release 1.0; the fabric reset path beside signoff-i; LEF pins equal to release 1.3's)

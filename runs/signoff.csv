@@ -16,6 +16,23 @@ vsu,setup_slack_ns,0.008127
 vsu,synth_cells,66278
 vsu,timed_endpoints,69864
 vsu,wire_length_um,649829
+vsu_eco,bench_cycles,11149
+vsu_eco,bench_lanes,2
+vsu_eco,bench_results_per_cycle,1.955
+vsu_eco,cell_area_um2,12210.2
+vsu_eco,core_area_um2,53166.8
+vsu_eco,die_area_um2,54414.9
+vsu_eco,excepted_endpoints,1148
+vsu_eco,exceptions,10
+vsu_eco,hold_slack_ns,0.008596
+vsu_eco,lane_efficiency,0.9775
+vsu_eco,max_delays_ns,1
+vsu_eco,period_ns,1
+vsu_eco,power_mw,124.038
+vsu_eco,setup_slack_ns,0.007035
+vsu_eco,synth_cells,66650
+vsu_eco,timed_endpoints,69868
+vsu_eco,wire_length_um,650069
 vsu_x4,bench_cycles,5754
 vsu_x4,bench_lanes,4
 vsu_x4,bench_results_per_cycle,3.788

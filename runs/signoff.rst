@@ -1,6 +1,113 @@
 Sign-off
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 was judged by a clean ``make signoff`` of ``vsu`` with
+``--record`` (signoff-i), the release bars on its build (release-1.3-vsu), a
+clean ``make LEVEL=vsu_x4 SIGNOFF_FLAGS=--release signoff`` (signoff-x4-e),
+and the whole sign-off of the rehearsal ECO as ``vsu_eco`` on the base of
+signoff-i (eco-rehearsal-b, recorded in ``runs/eco_rehearsal.rst``). Each ran
+in a checkout and build folder of its own. An earlier clean run of
+``vsu`` at 690a1d3 (signoff-h) failed the clocks check on a chained clock
+leaf, which the layout of release 1.3 fixes (``runs/spare_base.rst``).
+
+Run signoff-i (vsu, clean checkout)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean checkout of commit e9ebd86 with an empty
+build folder and ended with exit status 0. It rebuilt synthesis and the
+layout, found the final DEF and netlist equal to the sums of release 1.3, and
+passed the sign-off command and every own check:
+
+.. code-block:: text
+
+   PASS release_sums: 6_final.def and 6_final.v of vsu equal those of release 1.3
+   PASS rule_report: trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0)
+   PASS  lock         2 of 2 items passed, 0 s
+   ...
+   PASS  slack        36 of 36 items passed, 590 s
+   PASS  clocks       16 of 16 items passed, 2603 s
+   PASS  drc          3 of 3 items passed, 2996 s
+   PASS  mutants      2 of 2 items passed, 3094 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   clock-report     PASS     clock_insertion    insertion delay 323.1 ps max, 312.0 ps register mean on core_clk at SS (limit 350 ps)
+   clock-report     PASS     clock_skew         skew 34.1 ps over 16295 registers on core_clk at SS (limit 80 ps)
+   vt-share         PASS     slvt_share         5.3% SLVT of 80878 standard cells (limit 35%), RVT 87.8%, LVT 6.9%
+   scan-shift       PASS     scan_shift         200 bits through each of 16 chains of up to 1087 flops, 1287 shifts
+   placement-check  PASS     placement_grid     1460 signal pin shapes and 2258 reserved tracks on track at 4 origins in N
+   spare-check      PASS     spare_cover        worst row site at (230.931, 81.675) is 28.22 um from cluster r2c08 at (245.23, 67.76), 2,356,970 sites in 459 rows (limit 30 um)
+
+The figures: setup +8.1 ps at SS (``fabric_rst_n`` into the fabric reset
+synchronizer), hold +8.7 ps at FF (``scan_in[9]``), 124.04 mW of workload
+power, drop 1.97% and 1.80%, 1.955 results per cycle over 11,149 cycles,
+12,210 um2 of standard cells, SRAM lead -5.4 to +39.0 ps, and the clock slew
+that failed signoff-h at 31.1 ps. The mutants check caught 29 of 30 and 19 of
+20 in control logic (survivors 7 and 103), the RTL check left 147 of 51,451
+compare points to random cycles, and the DRC deck drew 113 of 564 windows
+with no judged marker. ``runs/signoff.csv`` took the record, and
+``runs/spare_base.rst`` compares it with signoff-g.
+
+Run release-1.3-vsu (vsu, release bars)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/vsu.toml --release -j 4 --out
+build/signoff/vsu-release`` ran on the build of signoff-i, with its checkout
+moved to commit 5bbdb75, which adds the record of signoff-i to
+``runs/signoff.csv`` and changes nothing else, and ended with exit status 0:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   ...
+   PASS  drc          3 of 3 items passed, 3048 s
+   PASS  mutants      2 of 2 items passed, 3193 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 101 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every check gave the figures of signoff-i, with the same survivors and 147
+compare points on random cycles.
+
+Run signoff-x4-e (vsu_x4, clean checkout, release bars)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=vsu_x4 SIGNOFF_FLAGS=--release signoff`` ran from a clean
+checkout of commit e9ebd86 with an empty build folder and ended with exit
+status 0. ``vsu_x4`` places with its own copy of the released placement
+script, and no commit of the release changes a script or make rule that it
+runs: ``make LEVEL=vsu_x4 -n -B final views`` lists the same 72 commands at
+86a05b5 and at e9ebd86, and the same commands at release 1.2 but for the name
+of that copy, which is byte for byte the placement script of release 1.2. The
+sign-off command ran in release mode, so this one run is both the clean
+rebuild and the release bars:
+
+.. code-block:: text
+
+   PASS release_sums: 6_final.def and 6_final.v of vsu_x4 equal those of release 1.1
+   PASS rule_report: trunk wiring 0, unpadded 0, reserved-track shapes 0 (all must be 0)
+   ...
+   PASS  drc          3 of 3 items passed, 3653 s
+   PASS  mutants      2 of 2 items passed, 3832 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 121 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsu_x4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   ...
+   placement-check  PASS     placement_grid     1460 signal pin shapes and 2343 reserved tracks on track at 4 origins in N
+
+Every figure equals that of signoff-x4-c: setup +4.4 ps, hold +6.4 ps,
+133.38 mW, 3.788 results per cycle over 5,754 cycles, 92,747 cells. Every own
+check passed with the figures of signoff-x4-c, with the layout and chain
+checks of release 1.3 (which pass over tied spare flops and find none here).
+The mutants check kept survivors 8 and 102, the RTL check left 376 of 55,504
+compare points to random cycles, and the DRC deck drew 125 of 624 windows,
+none with a judged marker. An earlier run of the same command at 86a05b5
+(signoff-x4-d) gave the same result.
+
 Release 1.2 was judged by two clean ``make signoff`` runs with ``--record``,
 signoff-g (``vsu``) and signoff-x4-c (``vsu_x4``), from clean checkouts of
 commit 185bbfa with empty build folders, and by the release bars of both
@@ -58,8 +165,8 @@ command takes the power from its own run of the workload on the routed
 netlist, and with the changed testbench that run drew other stimulus: 11,113
 cycles and 19,847 elements written against 11,149 and 19,949. The
 testbench's workload run on the RTL printed the same lines as before, so the
-layout and the bench figure are unchanged. Why the netlist run draws other
-stimulus was not looked into. ``runs/signoff.csv`` took the new power.
+layout and the bench figure are unchanged. ``runs/signoff.csv`` took the new
+power. The cause was found in release 1.3 (Netlist workload stimulus, below).
 
 Run signoff-x4-c (vsu_x4, clean checkout)
 -----------------------------------------

@@ -68,6 +68,15 @@ same, with a share of 1.42% of 11,563 um2 before the clock tree and hold
 buffers. On the final DEF of signoff-g (release 1.2) the check reads
 12,018 um2 of standard cells, the figure of the release record.
 
+Release base
+------------
+
+In run signoff-i (``make signoff`` of commit e9ebd86 from a clean checkout),
+the spare check passed on the final DEF of the release base with the figures
+of spare-a but the standard-cell area, 12,210 um2 against 12,209 um2. On the
+rehearsal ECO (run eco-rehearsal-b) it ran with ``--allow-used`` and listed
+the seven spares that the ECO took (``runs/eco_rehearsal.rst``).
+
 Failing cases
 -------------
 
