@@ -12,8 +12,8 @@ sign-off run. "Judged markers" are the check's violations; "stock markers"
 lie in the rules that the kit's stock blocks break too, which the check
 counts and does not judge.
 
-vsu
----
+vsu, release 1.0
+----------------
 
 The GDS of release 1.0 (run signoff-e, commit 2ade957), with the checkout of
 commit 62eb84a:
@@ -96,6 +96,90 @@ draws together, by rule (a window drawn twice counts twice):
 .. code-block:: text
 
    LIG.LISD.S.7 76, LIG.S.4-5 43444, M1.S.2 43408, M4.S.3 149, M4.S.4 95, M4.S.5 13960, M5.S.5 26, V0.S.1 27, V2.M3.AUX.2 195165, V5.M6.AUX.2 18618, V7.M8.AUX.2 16302
+
+vsu, release 1.3
+----------------
+
+The GDS of release 1.3 (run signoff-i, commit e9ebd86), with seeds 2 to 7
+run on its build in the checkout of that run (at commit 5bbdb75, whose flow
+is that of e9ebd86), seed 2 and 3 alone and seeds 4 to 7 side by side, each
+with ``-j 3``:
+
+.. code-block:: text
+
+   signoff run signoff/vsu.toml --only drc --seed N -j 3 --out build/signoff/vsu-drc-N    (N = 2 to 7)
+   python3 scripts/drc_coverage.py --name vsu --die 462.24 117.72 build/signoff/vsu build/signoff/vsu-drc-N ... \
+     --def build/vsu/6_final.def --lef build/kit/fakeram_256x64.lef build/kit/fakeram7_256x32.lef build/kit/fakeregfile_128x64.lef
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows drawn
+     - new
+     - covered
+     - drc
+     - judged markers
+     - stock markers
+   * - vsu
+     - 113
+     - 112
+     - 112
+     - pass
+     - 0
+     - 46335
+   * - 2
+     - 113
+     - 62
+     - 174
+     - pass
+     - 0
+     - 46334
+   * - 3
+     - 113
+     - 49
+     - 223
+     - pass
+     - 0
+     - 46719
+   * - 4
+     - 113
+     - 35
+     - 258
+     - pass
+     - 0
+     - 46544
+   * - 5
+     - 113
+     - 19
+     - 277
+     - pass
+     - 0
+     - 48076
+   * - 6
+     - 113
+     - 13
+     - 290
+     - pass
+     - 0
+     - 49364
+   * - 7
+     - 113
+     - 10
+     - 300
+     - pass
+     - 0
+     - 47090
+
+The seven draws cover 300 of the 564 windows (53.2%); 121 windows lie mostly
+over the SRAMs and none of them was drawn, so 300 of the other 443 are
+covered (67.7%). The sign-off run's own draw of 113 windows clips 112
+distinct windows by the script's count. Every draw passed with no judged
+marker. The stock markers of all seven draws together, by rule:
+
+.. code-block:: text
+
+   LIG.LISD.S.7 892, LIG.S.4-5 43020, M1.S.2 42993, M4.S.3 205, M4.S.4 131, M4.S.5 14268, M5.S.5 34, V0.S.1 230, V2.M3.AUX.2 193733, V5.M6.AUX.2 18744, V7.M8.AUX.2 16212
 
 vsu_x4
 ------

@@ -290,6 +290,10 @@ synthesis). It patched the sources, synthesized them (66,650 cells), ran the
 ECO stage, the finishing, GDS and view scripts, checked the frozen names, and
 ran the whole sign-off command on ``vsu_eco`` with ``--record`` and then the
 own checks of ``vsu``, and ended with exit status 0 (run eco-rehearsal-b).
+It started at 04:57:21 and ended at 05:58:44. The patched synthesis took 9 s,
+the ECO stage 24 s, finishing and GDS to 04:59:47, the views to 05:00:52, and
+the sign-off command and own checks the rest, beside two other sign-off runs
+on the same machine.
 
 The stage took the same spares as the trial run, hung the flop on
 ``clknet_leaf_0_fabric_clock_root4492`` (18.9 um away) with reset

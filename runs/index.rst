@@ -565,3 +565,14 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - 78,988 and 3,364 taps
      - `Spare base <spare_base.rst>`_ (sums of release 1.0; the fabric reset path beside signoff-i; LEF pins equal to release 1.3's)
+   * - drc-seeds-1.3
+     - 5bbdb75, the checkout of signoff-i
+     - ``vsu``: the sign-off command's DRC check alone with seeds 2 to 7 on the GDS of signoff-i
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 judged markers in 300 of 564 windows
+     - not read
+     - not read
+     - `DRC beyond the sample <drc_coverage.rst>`_

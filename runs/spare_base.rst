@@ -285,6 +285,9 @@ signoff-g rebuilt).
    * - DRC draw of the sign-off run
      - 113 of 564 windows, 0 judged markers
      - 113 of 564 windows, 0 judged markers, 46,335 stock markers
+   * - DRC with six more seeds
+     - 302 of 564 windows, 0 judged markers (release 1.0 GDS)
+     - 300 of 564 windows, 0 judged markers
 
 The cells grew by the 1,581 spares and 309 other cells, among them the ten
 hold cells that the ECO round puts behind the scan inputs (``eco: round 1, 1
