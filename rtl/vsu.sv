@@ -164,6 +164,7 @@ module vsu
     .fabric_update_data(fabric_update_data),
     .core_clk(core_clk),
     .core_rst_n(core_reset_n & fabric_reset_in_core_n),
+    .scan_en(scan_en),
     .core_error_clear(core_error_clear),
     .core_status(core_status)
   );
@@ -171,6 +172,7 @@ module vsu
   vsu_ahb_regs u_ahb_regs (
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_reset_n),
+    .scan_en(scan_en),
     .fabric_port_enable(fabric_rst_n | test_mode),
     .core_in_reset(~core_reset_in_fabric_n),
     .ahb_hsel(ahb_hsel),
@@ -204,6 +206,7 @@ module vsu
   vsu_desc_queue u_desc_queue (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .port_enable(core_port_enable),
     .enable(core_enable),
     .desc_valid(desc_valid),
@@ -356,6 +359,7 @@ module vsu
   vsu_rd_streamer u_rd_streamer0 (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .cmd_valid(src0_cmd_valid),
     .cmd_ready(src0_cmd_ready),
     .cmd_base(src0_cmd_base),
@@ -372,6 +376,7 @@ module vsu
   vsu_rd_streamer u_rd_streamer1 (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .cmd_valid(src1_cmd_valid),
     .cmd_ready(src1_cmd_ready),
     .cmd_base(src1_cmd_base),
@@ -388,6 +393,7 @@ module vsu
   vsu_mask_streamer u_mask_streamer (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .cmd_valid(mask_cmd_valid),
     .cmd_ready(mask_cmd_ready),
     .cmd_base(mask_cmd_base),
@@ -414,6 +420,7 @@ module vsu
   vsu_axi_rd_port #(.IDS(1)) u_rd_port0 (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .port_enable(core_port_enable),
     .request_valid(src0_ar_valid),
     .request_ready(src0_ar_ready),
@@ -463,6 +470,7 @@ module vsu
   vsu_axi_rd_port #(.IDS(2)) u_rd_port1 (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .port_enable(core_port_enable),
     .request_valid({mask_ar_valid, src1_ar_valid}),
     .request_ready({mask_ar_ready, src1_ar_ready}),
@@ -630,6 +638,7 @@ module vsu
   vsu_wr_gather u_wr_gather (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .valid(gather_valid),
     .enable(gather_enable),
     .result(lane_result),

@@ -5,6 +5,7 @@ module vsu_ahb_regs
 ) (
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
+  input  logic         scan_en,
   input  logic         fabric_port_enable,
   input  logic         core_in_reset,
 
@@ -147,11 +148,32 @@ module vsu_ahb_regs
   logic [SHADOW_W-1:0] shadow;
   logic [SHADOW_W-1:0] shadow_visible;
 
-  always_ff @(posedge fabric_clk) begin
+  // The copies take the fabric clock only while the synchronized handshake
+  // offers a refresh: update_valid, which also qualifies the capture, opens
+  // their gate, and the capture keeps its own condition
+  logic                shadow_gate_enable;
+  logic                shadow_clk;
+  logic [SHADOW_W-1:0] shadow_next;
+
+  assign shadow_gate_enable = update_valid;
+
+  vsu_clock_gate u_shadow_gate (
+    .clk(fabric_clk),
+    .enable(shadow_gate_enable),
+    .scan_en(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (shadow_load) begin
       shadow <= update_data;
     end
   end
+
+  // the gate is open in every cycle in which the copies take a new value
+  assign shadow_next = shadow_load ? update_data : shadow;
+
+  assert property (@(posedge fabric_clk) (shadow_next != shadow) |-> shadow_gate_enable);
 
   // copies read as zero until a valid refresh
   assign shadow_visible = shadow & {SHADOW_W{shadow_valid}};

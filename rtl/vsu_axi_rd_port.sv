@@ -5,6 +5,7 @@ module vsu_axi_rd_port
 ) (
   input  logic                         core_clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         port_enable,
 
   // requests, one per ARID
@@ -65,6 +66,7 @@ module vsu_axi_rd_port
     vsu_fifo #(.WIDTH(OUTSTANDING_W), .DEPTH(READS_OUTSTANDING)) u_outstanding (
       .core_clk(core_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .push(outstanding_push[i]),
       .push_data({request_address[i], request_tag[i]}),
       .pop(outstanding_pop[i]),
@@ -187,9 +189,12 @@ module vsu_axi_rd_port
   logic                          taken;
 
   // verilator lint_off PINCONNECTEMPTY
-  vsu_fifo #(.WIDTH(BEAT_W), .DEPTH(SKID_DEPTH)) u_skid (
+  // a beat spreads over the floor with its data bits, so each entry has a
+  // clock gate for each quarter of the beat
+  vsu_fifo #(.WIDTH(BEAT_W), .DEPTH(SKID_DEPTH), .PARTS(4)) u_skid (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(pin_valid),
     .push_data(pin_beat),
     .pop(taken),

@@ -13,6 +13,7 @@ module vsu_cdc_shadow #(
   // core half
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
   output logic             core_error_clear,
   input  logic [WIDTH-1:0] core_status
 );
@@ -97,10 +98,29 @@ module vsu_cdc_shadow #(
   end
 
   // status hold
-  always_ff @(posedge core_clk) begin
+  // the status hold takes the core clock only in its sampling cycle
+  logic             hold_gate_enable;
+  logic             hold_clk;
+  logic [WIDTH-1:0] hold_next;
+
+  assign hold_gate_enable = core_busy & ~core_ack & (core_wait == SAMPLE_WAIT);
+
+  vsu_clock_gate u_hold_gate (
+    .clk(core_clk),
+    .enable(hold_gate_enable),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (core_busy && !core_ack && core_wait == SAMPLE_WAIT) begin
       core_hold <= core_status;
     end
   end
+
+  // the gate is open in every cycle in which the hold takes a new value
+  assign hold_next = (core_busy && !core_ack && core_wait == SAMPLE_WAIT) ? core_status : core_hold;
+
+  assert property (@(posedge core_clk) (hold_next != core_hold) |-> hold_gate_enable);
 
 endmodule

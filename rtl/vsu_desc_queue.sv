@@ -3,6 +3,7 @@ module vsu_desc_queue
 (
   input  logic                     core_clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     port_enable,
   input  logic                     enable,
 
@@ -34,11 +35,38 @@ module vsu_desc_queue
   assign desc_ready = ready && port_enable;
   assign accept = desc_valid && desc_ready;
 
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      skid <= desc_data;
+  // The skid register takes the clock only in the cycle of the port
+  // handshake, which drives its gates directly. A descriptor spreads over the
+  // floor with its fields, so each quarter of it has a gate of its own
+  localparam int DESC_W = $bits(desc_t);
+  localparam int PARTS = 4;
+
+  logic         skid_gate_enable;
+  logic [255:0] skid_next;
+
+  assign skid_gate_enable = desc_valid & desc_ready;
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_skid
+    logic skid_clk;
+
+    vsu_clock_gate u_clock_gate (
+      .clk(core_clk),
+      .enable(skid_gate_enable),
+      .scan_en(scan_en),
+      .gated_clk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      if (accept) begin
+        skid[64*part +: 64] <= desc_data[64*part +: 64];
+      end
     end
   end
+
+  // the gates are open in every cycle in which the register takes a new value
+  assign skid_next = accept ? desc_data : skid;
+
+  assert property (@(posedge core_clk) (skid_next != skid) |-> skid_gate_enable);
 
   // descriptor fields
   logic [ADDR_W-1:0]  src0_base;
@@ -120,10 +148,40 @@ module vsu_desc_queue
   assign pop = queue_pop && queue_valid;
   assign level_next = level + 3'(push) - 3'(pop);
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      entry[write_pointer] <= decoded;
+  // An entry takes the clock only while a checked descriptor waits for it:
+  // its gate opens on the skid state and the write pointer, a superset of the
+  // push, which also needs room, and the push stays the load condition
+  localparam int PART_W = (DESC_W + PARTS - 1) / PARTS;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic  gate_enable;
+    desc_t entry_next;
+
+    assign gate_enable = skid_valid & skid_checked & (write_pointer == 2'(i));
+
+    for (genvar part = 0; part < PARTS; part++) begin : g_part
+      localparam int LOW = part * PART_W;
+      localparam int HIGH = (part + 1) * PART_W < DESC_W ? (part + 1) * PART_W : DESC_W;
+      logic entry_clk;
+
+      vsu_clock_gate u_clock_gate (
+        .clk(core_clk),
+        .enable(gate_enable),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (push && write_pointer == 2'(i)) begin
+          entry[i][HIGH-1:LOW] <= decoded[HIGH-1:LOW];
+        end
+      end
     end
+
+    // the gates are open in every cycle in which the entry takes a new value
+    assign entry_next = (push && write_pointer == 2'(i)) ? decoded : entry[i];
+
+    assert property (@(posedge core_clk) (entry_next != entry[i]) |-> gate_enable);
   end
 
   always_ff @(posedge core_clk) begin

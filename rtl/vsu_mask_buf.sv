@@ -3,9 +3,7 @@ module vsu_mask_buf
 (
   input  logic                 core_clk,
   input  logic                 rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                 scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // fill
   input  logic                 fill_valid,
@@ -53,12 +51,32 @@ module vsu_mask_buf
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // the staging register takes the clock only in the cycle of the fill
+  // handshake, which drives its gate directly
+  logic         staged_gate_enable;
+  logic         staged_clk;
+  logic [256:0] staged_value_next;
+
+  assign staged_gate_enable = fill_valid & fill_ready;
+
+  vsu_clock_gate u_staged_gate (
+    .clk(core_clk),
+    .enable(staged_gate_enable),
+    .scan_en(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
     if (accept) begin
       staged_data <= fill_data;
       staged_poison <= fill_poison;
     end
   end
+
+  // the gate is open in every cycle in which the register takes a new value
+  assign staged_value_next = accept ? {fill_poison, fill_data} : {staged_poison, staged_data};
+
+  assert property (@(posedge core_clk) (staged_value_next != {staged_poison, staged_data}) |-> staged_gate_enable);
 
   // beats start on a multiple of eight words, so the poison goes in with word 0
   always_ff @(posedge core_clk) begin
@@ -113,17 +131,37 @@ module vsu_mask_buf
     end
   end
 
-  // window, one word per parity
+  // window, one word per parity, each with a clock gate open only in the
+  // cycle in which the word loads
   logic [1:0][31:0] window;
   logic [1:0]       window_poison;
 
-  always_ff @(posedge core_clk) begin
-    for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_window
+    logic        gate_enable;
+    logic        window_clk;
+    logic [32:0] word_next;
+
+    assign gate_enable = read_valid_1 & (read_parity_1 == b[0]);
+
+    vsu_clock_gate u_clock_gate (
+      .clk(core_clk),
+      .enable(gate_enable),
+      .scan_en(scan_en),
+      .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
       if (read_valid_1 && read_parity_1 == b[0]) begin
         window[b] <= sram_read_data;
         window_poison[b] <= beat_poison[read_slot_1];
       end
     end
+
+    // the gate is open in every cycle in which the word takes a new value
+    assign word_next = (read_valid_1 && read_parity_1 == b[0]) ? {beat_poison[read_slot_1], sram_read_data}
+                                                                : {window_poison[b], window[b]};
+
+    assert property (@(posedge core_clk) (word_next != {window_poison[b], window[b]}) |-> gate_enable);
   end
 
   // rotate into the lane bits when the window or the rotation changed

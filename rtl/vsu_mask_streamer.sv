@@ -3,6 +3,7 @@ module vsu_mask_streamer
 (
   input  logic               core_clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // command
   input  logic               cmd_valid,
@@ -38,6 +39,7 @@ module vsu_mask_streamer
   vsu_fifo #(.WIDTH(COMMAND_W), .DEPTH(4)) u_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(cmd_valid && cmd_ready),
     .push_data({cmd_base, cmd_count, cmd_tag}),
     .pop(queue_pop),

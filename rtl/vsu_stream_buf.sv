@@ -3,9 +3,7 @@ module vsu_stream_buf
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                   scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // fill
   input  logic                   fill_valid,
@@ -184,17 +182,43 @@ module vsu_stream_buf
     end
   end
 
-  // window, one slot per bank
+  // window, one slot per bank. Each quarter of a slot lies under the SRAM
+  // that fills it, so it has a clock gate of its own, open only in the cycle
+  // in which the slot loads; the poison flag goes with the first quarter
   logic [1:0][255:0] window;
   logic [1:0]        window_poison;
 
-  always_ff @(posedge core_clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (read_valid_1 && read_entry_1[0] == b[0]) begin
-        window[b] <= bank_read_data[b];
-        window_poison[b] <= entry_poison[read_entry_1];
+  for (genvar b = 0; b < 2; b++) begin : g_window
+    logic gate_enable;
+    logic [256:0] slot_next;
+
+    assign gate_enable = read_valid_1 & (read_entry_1[0] == b[0]);
+
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      logic window_clk;
+
+      vsu_clock_gate u_clock_gate (
+        .clk(core_clk),
+        .enable(gate_enable),
+        .scan_en(scan_en),
+        .gated_clk(window_clk)
+      );
+
+      always_ff @(posedge window_clk) begin
+        if (read_valid_1 && read_entry_1[0] == b[0]) begin
+          window[b][64*part +: 64] <= bank_read_data[b][64*part +: 64];
+          if (part == 0) begin
+            window_poison[b] <= entry_poison[read_entry_1];
+          end
+        end
       end
     end
+
+    // the gates are open in every cycle in which the slot takes a new value
+    assign slot_next = (read_valid_1 && read_entry_1[0] == b[0]) ? {entry_poison[read_entry_1], bank_read_data[b]}
+                                                                  : {window_poison[b], window[b]};
+
+    assert property (@(posedge core_clk) (slot_next != {window_poison[b], window[b]}) |-> gate_enable);
   end
 
   // rotate into the operands when the window or the rotation changed

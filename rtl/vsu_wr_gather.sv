@@ -3,6 +3,7 @@ module vsu_wr_gather
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // group at the lane outputs
   input  logic                   valid,
@@ -41,22 +42,69 @@ module vsu_wr_gather
 
   assign slot_load = {4{valid}} & slot_enable;
 
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 4; k++) begin
+  // Each element slot takes the clock only in the cycle in which a result
+  // lands in it. Slots 0 and 1 feed the first write buffer regfile and
+  // slots 2 and 3 the second, so every slot gate serves one regfile
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic        gate_enable;
+    logic        slot_clk;
+    logic [31:0] slot_next;
+
+    assign gate_enable = valid & slot_enable[k];
+
+    vsu_clock_gate u_clock_gate (
+      .clk(core_clk),
+      .enable(gate_enable),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (slot_load[k]) begin
         write_data[32*k +: 32] <= result[k % LANES];
       end
     end
+
+    // the gate is open in every cycle in which the slot takes a new value
+    assign slot_next = slot_load[k] ? result[k % LANES] : write_data[32*k +: 32];
+
+    assert property (@(posedge core_clk) (slot_next != write_data[32*k +: 32]) |-> gate_enable);
   end
 
   always_ff @(posedge core_clk) begin
     if (valid) begin
       write_entry <= entry;
       write_enables <= slot_enable;
-      for (int k = 0; k < 4; k++) begin
-        write_mask[32*k +: 32] <= {32{slot_enable[k]}};
+    end
+  end
+
+  // the element masks of each regfile half take the clock with every group
+  for (genvar h = 0; h < 2; h++) begin : g_mask
+    logic        gate_enable;
+    logic        mask_clk;
+    logic [63:0] mask_next;
+
+    assign gate_enable = valid;
+
+    vsu_clock_gate u_clock_gate (
+      .clk(core_clk),
+      .enable(gate_enable),
+      .scan_en(scan_en),
+      .gated_clk(mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      if (valid) begin
+        for (int k = 2 * h; k < 2 * h + 2; k++) begin
+          write_mask[32*k +: 32] <= {32{slot_enable[k]}};
+        end
       end
     end
+
+    // the gate is open in every cycle in which the mask takes a new value
+    assign mask_next = valid ? {{32{slot_enable[2*h+1]}}, {32{slot_enable[2*h]}}} : write_mask[64*h +: 64];
+
+    assert property (@(posedge core_clk) (mask_next != write_mask[64*h +: 64]) |-> gate_enable);
   end
 
   // enables seen in the open block

@@ -142,3 +142,11 @@ name = "pipe_stage"
 patch = "tests/faults/pipe_stage.patch"
 command = "make unit-pipe-latency PIPE_LATENCY_ONLY=test=offsets"
 says = "has no write buffer write"
+
+# a clock gate whose enable misses a load of its group changes no port at
+# once, so its assertion fails first
+[[fault]]
+name = "narrow_gate"
+patch = "tests/faults/narrow_gate.patch"
+command = "make unit-pipe-latency PIPE_LATENCY_ONLY=test=offsets"
+says = "Assertion failed"

@@ -1,5 +1,7 @@
 UNIT_AHB_DIR := build/unit/ahb
 UNIT_AHB_SOURCES := \
+  models/ICGx1_ASAP7_75t_R.sv \
+  rtl/vsu_clock_gate.sv \
   rtl/vsu_sync.sv \
   rtl/vsu_reset_sync.sv \
   rtl/vsu_cdc_shadow.sv \

@@ -96,6 +96,7 @@ module tb_ahb;
   );
 
   vsu_cdc_shadow #(.WIDTH(SHADOW_W)) u_cdc_shadow (
+    .scan_en(1'b0),
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_reset_n & core_reset_in_fabric_n),
     .fabric_clear_request(clear_request),
@@ -125,6 +126,7 @@ module tb_ahb;
   assign hready = hreadyout & hready_other;
 
   vsu_ahb_regs u_ahb_regs (
+    .scan_en(1'b0),
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_reset_n),
     .fabric_port_enable(fabric_rst_n | test_mode),

@@ -1,6 +1,8 @@
 UNIT_DESC_QUEUE_DIR := build/unit/desc_queue
 UNIT_DESC_QUEUE_SOURCES := \
   rtl/vsu_pkg.sv \
+  models/ICGx1_ASAP7_75t_R.sv \
+  rtl/vsu_clock_gate.sv \
   rtl/vsu_reset_sync.sv \
   rtl/vsu_desc_queue.sv \
   tests/unit/desc_queue/tb_desc_queue.sv

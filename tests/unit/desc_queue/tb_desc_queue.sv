@@ -49,6 +49,7 @@ module tb_desc_queue;
   logic                     busy;
 
   vsu_desc_queue u_desc_queue (
+    .scan_en(1'b0),
     .core_clk(core_clk),
     .rst_n(rst_n),
     .port_enable(port_enable),

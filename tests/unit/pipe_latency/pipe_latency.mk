@@ -35,7 +35,7 @@ unit-pipe-latency: $(PIPE_LATENCY_DIR)/obj/vsu_tb
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && [ "$${timed:-0}" -gt 0 ]; then \
 	    echo "pass $$name: $$timed writes timed"; \
 	  else \
-	    echo "fail $$name: exit $$status, writes timed $${timed:-not printed}, $$(grep -m 1 ERROR $$log || tail -n 1 $$log)"; \
+	    echo "fail $$name: exit $$status, writes timed $${timed:-not printed}, $$(grep -m 1 -E "ERROR|Assertion failed" $$log || tail -n 1 $$log)"; \
 	  fi' | tee $(PIPE_LATENCY_DIR)/verdicts.txt
 	@runs=$$(grep -c . $(PIPE_LATENCY_DIR)/verdicts.txt); \
 	failed=$$(grep -c '^fail' $(PIPE_LATENCY_DIR)/verdicts.txt); \

@@ -1,6 +1,8 @@
 UNIT_RD_PORT_DIR := build/unit/rd_port
 UNIT_RD_PORT_SOURCES := \
   rtl/vsu_pkg.sv \
+  models/ICGx1_ASAP7_75t_R.sv \
+  rtl/vsu_clock_gate.sv \
   rtl/vsu_fifo.sv \
   rtl/vsu_rd_streamer_burst.sv \
   rtl/vsu_rd_streamer.sv \

@@ -47,6 +47,7 @@ module tb_rd_port;
 
   for (genvar s = 0; s < 2; s++) begin : g_source
     vsu_rd_streamer u_streamer (
+      .scan_en(1'b0),
       .core_clk(core_clk),
       .rst_n(rst_n),
       .cmd_valid(cmd_valid[s]),
@@ -64,6 +65,7 @@ module tb_rd_port;
   end
 
   vsu_mask_streamer u_mask_streamer (
+    .scan_en(1'b0),
     .core_clk(core_clk),
     .rst_n(rst_n),
     .cmd_valid(cmd_valid[MASK]),
@@ -112,6 +114,7 @@ module tb_rd_port;
   logic [1:0][ADDR_W-1:0]  error_address;
 
   vsu_axi_rd_port #(.IDS(1)) u_port0 (
+    .scan_en(1'b0),
     .core_clk(core_clk),
     .rst_n(rst_n),
     .port_enable(port_enable),
@@ -148,6 +151,7 @@ module tb_rd_port;
   );
 
   vsu_axi_rd_port #(.IDS(2)) u_port1 (
+    .scan_en(1'b0),
     .core_clk(core_clk),
     .rst_n(rst_n),
     .port_enable(port_enable),

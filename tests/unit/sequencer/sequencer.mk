@@ -1,5 +1,7 @@
 UNIT_SEQUENCER_DIR := build/unit/sequencer
 UNIT_SEQUENCER_SOURCES := \
+  models/ICGx1_ASAP7_75t_R.sv \
+  rtl/vsu_clock_gate.sv \
   rtl/vsu_sequencer_stream.sv \
   rtl/vsu_sequencer.sv \
   rtl/vsu_stream_buf.sv \

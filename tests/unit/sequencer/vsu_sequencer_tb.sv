@@ -261,6 +261,7 @@ module vsu_sequencer_tb;
   logic [15:0]           wb_read_strobe;
 
   vsu_wr_gather u_wr_gather (
+    .scan_en(1'b0),
     .core_clk(clk),
     .rst_n(rst_n),
     .valid(gather_valid),

@@ -1,5 +1,7 @@
 UNIT_STREAM_BUF_DIR := build/unit/vsu_stream_buf
 UNIT_STREAM_BUF_SOURCES := \
+  models/ICGx1_ASAP7_75t_R.sv \
+  rtl/vsu_clock_gate.sv \
   rtl/vsu_stream_buf.sv \
   rtl/vsu_sram_256x64.sv \
   models/fakeram_256x64.sv \

@@ -1,5 +1,7 @@
 UNIT_WR_BUF_DIR := build/unit/vsu_wr_buf
 UNIT_WR_BUF_SOURCES := \
+  models/ICGx1_ASAP7_75t_R.sv \
+  rtl/vsu_clock_gate.sv \
   rtl/vsu_wr_gather.sv \
   rtl/vsu_wr_buf.sv \
   rtl/vsu_sram_128x64.sv \

@@ -37,6 +37,7 @@ module vsu_wr_buf_tb;
   always #1 clk = ~clk;
 
   vsu_wr_gather u_gather (
+    .scan_en(1'b0),
     .core_clk(clk),
     .rst_n(rst_n),
     .valid(valid),
