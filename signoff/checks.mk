@@ -6,8 +6,8 @@ include tools/scan.mk tools/xcheck.mk
 OWN_CHECKS_DIR := $(LEVEL_DIR)/own_checks
 OWN_CHECKS_SUMMARY := $(LEVEL_DIR)/own_checks.txt
 # the project's own checks, per level
-OWN_CHECKS_vsu := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check spare-check
-OWN_CHECKS_vsu_x4 := clock-report vt-share utilization rule-report scan-shift reset-xcheck placement-check
+OWN_CHECKS_vsu := clock-report sram-input-lead vt-share utilization rule-report scan-shift reset-xcheck placement-check spare-check
+OWN_CHECKS_vsu_x4 := clock-report sram-input-lead vt-share utilization rule-report scan-shift reset-xcheck placement-check
 OWN_CHECKS ?= $(OWN_CHECKS_$(LEVEL))
 
 # layouts judged; the starting utilization is that of the floorplan
@@ -34,6 +34,35 @@ clock-report: | $(KIT_OUTPUTS)
 	status=$$?; \
 	grep -E '^(core_clk:|latency|without the OCV|(PASS|FAIL) clock_)' $(OWN_CHECKS_DIR)/clock_tree.log \
 	  || { echo "FAIL clock_tree: no verdict, $$(grep -m 1 -E '^(\[ERROR|Error)' $(OWN_CHECKS_DIR)/clock_tree.log)"; status=1; }; \
+	exit $$status
+
+# a measurement, not an own check: the latency at SS of the registers behind
+# the lanes' clock gates against that of the ungated registers beside them
+.PHONY: gated-latency
+
+gated-latency: | $(KIT_OUTPUTS)
+	$(call require,$(CLOCK_DEF),gated_latency,routed layout)
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@$(CLOCK_ENV) $(LAYOUT) -exit scripts/gated_latency.tcl > $(OWN_CHECKS_DIR)/gated_latency.log 2>&1; \
+	status=$$?; \
+	grep -E '^(core_clk:|latency|difference|without the OCV|FAIL gated_latency)' $(OWN_CHECKS_DIR)/gated_latency.log \
+	  || { echo "FAIL gated_latency: no figures, $$(grep -m 1 -E '^(\[ERROR|Error)' $(OWN_CHECKS_DIR)/gated_latency.log)"; status=1; }; \
+	exit $$status
+
+# Every register that launches into an SRAM input pin, against the window
+# that the clock report holds the register mean to. A tolerance in ps given as
+# SRAM_LEAD_TOLERANCE_PS narrows the window, to see the check fail.
+.PHONY: sram-input-lead
+
+sram-input-lead: | $(KIT_OUTPUTS)
+	$(call require,$(CLOCK_DEF),sram_input_lead,routed layout)
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@$(CLOCK_ENV) $(if $(SRAM_LEAD_TOLERANCE_PS),SRAM_LEAD_TOLERANCE_PS=$(SRAM_LEAD_TOLERANCE_PS)) \
+	  $(LAYOUT) -exit scripts/sram_input_lead.tcl > $(OWN_CHECKS_DIR)/sram_input_lead.log 2>&1; \
+	status=$$?; \
+	grep -E '^(core_clk:|SRAM clock|lead|  lead|  and)' $(OWN_CHECKS_DIR)/sram_input_lead.log; \
+	grep -E '^(PASS|FAIL) sram_input_lead:' $(OWN_CHECKS_DIR)/sram_input_lead.log \
+	  || { echo "FAIL sram_input_lead: no verdict, $$(grep -m 1 -E '^(\[ERROR|Error)' $(OWN_CHECKS_DIR)/sram_input_lead.log)"; status=1; }; \
 	exit $$status
 
 vt-share:
