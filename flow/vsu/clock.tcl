@@ -64,21 +64,38 @@ foreach iterm $sram_clocks {
 }
 puts "clock: [llength $sram_clocks] SRAM clock pins set aside"
 
-# clock gates leave the tree too and later hang on the trunk two levels above
-# the rib over them (the trunk stages invert, so two keep the phase), so that
-# the gate's own delay and the tree behind it start early and the gated
+# clock gates leave the tree too and later hang on a trunk of their own, so
+# that the gate's own delay and the tree behind it start early and the gated
 # registers arrive with the rest
-set gate_clocks {}
-foreach pin [sinks_of core_clk] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gate_clocks $iterm
+proc set_aside_gates {port} {
+  set gates {}
+  foreach pin [sinks_of $port] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    }
+  }
+  foreach iterm $gates {
+    $iterm disconnect
+  }
+  puts "clock: [llength $gates] clock gates of $port set aside"
+  return $gates
+}
+set gate_clocks [set_aside_gates core_clk]
+
+# the fabric gates likewise wait for the fabric tree and then hang on its root
+set fabric_gate_clocks [set_aside_gates fabric_clk]
+
+# the group gates drive their own trees from a branch of the trunk, where
+# the gate of the smallest size gave 60 to 70 ps and slow edges; a gate that
+# drove its registers without a tree gave them 160 ps edges and 80 ps of wire
+set tree_gate_cell [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+foreach iterm [concat $gate_clocks $fabric_gate_clocks] {
+  set gate [$iterm getInst]
+  if {![string match g_lane* [$gate getName]]} {
+    $gate swapMaster $tree_gate_cell
   }
 }
-foreach iterm $gate_clocks {
-  $iterm disconnect
-}
-puts "clock: [llength $gate_clocks] clock gates set aside"
 
 # core_clk trunk along the centre line: a balanced binary split of the sinks
 # by x, so that every rib sees the same buffers and wire lengths from the root.
@@ -156,24 +173,107 @@ set fabric_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net fabric_clk 
 
 # local trees under each rib, under the fabric root and behind each clock gate
 set tree_nets [concat $rib_nets [[output_net $fabric_root] getName]]
+set group_tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
+  if {$gated eq "NULL"} continue
+  if {[string match g_lane* [$inst getName]]} {
     lappend tree_nets [$gated getName]
+  } else {
+    lappend group_tree_nets [$gated getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $local_cells -apply_ndr none -max_skew 40
+clock_tree_synthesis -clk_nets [concat $tree_nets $group_tree_nets] -buf_list $local_cells -apply_ndr none -max_skew 40
 
-foreach iterm $gate_clocks {
+proc pin_location {iterm} {
   set box [$iterm getBBox]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  foreach net_name [dict keys $upper_spans] {
-    lassign [dict get $upper_spans $net_name] low high
-    if {$x >= $low && $x < $high} {
-      $iterm connect [$block findNet $net_name]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+# Dozens of gates as loads of a span net would stretch it and move every rib
+# below it, so the gates take a trunk of their own, which leaves the clock
+# trunk its load: a buffer from the net into the trunk's centre, a buffer for
+# each span beside the span's driver, and a buffer for each group of at most
+# eight gates under one rib; the groups of the two ribs beside the centre
+# hang on the first buffer, since the span buffers are farthest from them.
+# Three buffers from the repeater bring the clock to the gates about when the
+# four inverters of the clock trunk bring it to the span nets. Gated trees behind buffers on the span nets, or on an
+# inverter from the net above them, came 20 to 100 ps after the ribs and set
+# the insertion delay. In vsu the two lane gates on a span net, as released,
+# slowed the ribs beside them by 20 ps, so they join the gates' trunk
+set lane_gate_clocks {}
+set group_gate_clocks {}
+set group_gate_clocks $gate_clocks
+set gate_branch_cell BUFx12f_ASAP7_75t_SL
+set gates_per_branch 8
+set gate_branches 0
+set centre_inst [sta::sta_to_db_inst $centre]
+set centre_input [[$centre_inst findITerm A] getNet]
+lassign [$centre_inst getLocation] centre_x centre_inst_y
+set centre_x_um [expr {($core_left + $core_right) / 2.0}]
+set gate_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] core_clock_gate_root]
+set gate_root_net [odb::dbNet_create $block core_clock_gate_root_net]
+[$gate_root findITerm A] connect $centre_input
+[$gate_root findITerm Y] connect $gate_root_net
+$gate_root setLocation $centre_x [expr {$centre_inst_y - 2 * [dbu $level_step]}]
+$gate_root setPlacementStatus PLACED
+foreach net_name [dict keys $upper_spans] {
+  lassign [dict get $upper_spans $net_name] low high
+  set span_driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  lassign [$span_driver getLocation] span_x span_y
+  set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] ${net_name}_gates]
+  set span_gate_net [odb::dbNet_create $block [$gate_driver getName]_net]
+  [$gate_driver findITerm A] connect $gate_root_net
+  [$gate_driver findITerm Y] connect $span_gate_net
+  $gate_driver setLocation $span_x [expr {$centre_inst_y - 2 * [dbu $level_step]}]
+  $gate_driver setPlacementStatus PLACED
+  foreach {half_low half_high} [list $low $high] {
+    set gate_net $span_gate_net
+
+    foreach rib_name $rib_nets {
+      lassign [dict get $rib_spans $rib_name] rib_low rib_high
+      if {$rib_low < $half_low || $rib_high > $half_high} continue
+      set placed {}
+      foreach iterm $group_gate_clocks {
+        lassign [pin_location $iterm] gate_x gate_y
+        if {$gate_x < $rib_low || $gate_x >= $rib_high} continue
+        lappend placed [list $gate_y $gate_x $iterm]
+      }
+      set placed [lsort -real -index 0 $placed]
+      set rib_count [llength $placed]
+      set rib_net_of_gates $gate_net
+      if {abs($rib_low - $centre_x_um) < 1.0 || abs($rib_high - $centre_x_um) < 1.0} {
+        set rib_net_of_gates $gate_root_net
+      }
+      set branches [expr {($rib_count + $gates_per_branch - 1) / $gates_per_branch}]
+      for {set branch_index 0} {$branch_index < $branches} {incr branch_index} {
+        set first [expr {$branch_index * $rib_count / $branches}]
+        set last [expr {($branch_index + 1) * $rib_count / $branches - 1}]
+        set chunk [lrange $placed $first $last]
+        set chunk_x 0.0
+        set chunk_y 0.0
+        foreach entry $chunk {
+          set chunk_y [expr {$chunk_y + [lindex $entry 0]}]
+          set chunk_x [expr {$chunk_x + [lindex $entry 1]}]
+        }
+        set branch [odb::dbInst_create $block [[ord::get_db] findMaster $gate_branch_cell] core_clock_gate_branch_$gate_branches]
+        set branch_net [odb::dbNet_create $block core_clock_gate_branch_net_$gate_branches]
+        [$branch findITerm A] connect $rib_net_of_gates
+        [$branch findITerm Y] connect $branch_net
+        foreach entry $chunk {
+          [lindex $entry 2] connect $branch_net
+        }
+        $branch setLocation [dbu [expr {$chunk_x / [llength $chunk]}]] [dbu [expr {$chunk_y / [llength $chunk]}]]
+        $branch setPlacementStatus PLACED
+        puts "clock: branch $gate_branches with [llength $chunk] clock gates under $rib_name"
+        incr gate_branches
+      }
     }
   }
+}
+
+foreach iterm $fabric_gate_clocks {
+  $iterm connect [output_net $fabric_root]
 }
 
 # SRAM clock pins hang on the rib over them through one buffer under the
@@ -196,13 +296,18 @@ foreach iterm $sram_clocks {
     -buffer_name sram_clock -net_name sram_clock
 }
 
-# tree cells leave the M8 strap windows, where the grid's M6 and M7 via pads
-# leave the trunk rule no track near their pins
+# tree cells and the clock gates on the trunk leave the M8 strap windows,
+# where the grid's M6 and M7 via pads leave the trunk rule no track near their
+# pins
 proc tree_cells {net} {
   set cells {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      continue
+    }
     if {![passes_clock $inst]} continue
     lappend cells $inst {*}[tree_cells [output_net [sta::db_to_sta_inst $inst]]]
   }
@@ -218,22 +323,53 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-set moved 0
-foreach port {core_clk fabric_clk} {
-  foreach inst [tree_cells [[$block findBTerm $port] getNet]] {
-    set box [$inst getBBox]
-    foreach window $windows {
-      lassign $window low high
-      if {[$box yMax] <= $low || [$box yMin] >= $high} continue
-      set below [expr {$low - [$box dy]}]
-      set y [expr {[$box yMin] - $below < $high - [$box yMin] ? $below : $high}]
-      $inst setLocation [$box xMin] $y
-      incr moved
-      break
+# The bottom rows leave the trunk rule no way up to M6 either, and a tree
+# cell whose pin lies under an M5 strap of the grid had its via stack to M6
+# shorted to that strap; such a cell moves clear of the strap
+set core_bottom [[$block getCoreArea] yMin]
+lappend windows [list [expr {$core_bottom - [dbu 100.0]}] [expr {$core_bottom + [dbu 1.5]}]]
+set m5_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box dy] > [$box dx]} {
+        lappend m5_straps [list [expr {[$box xMin] - [dbu 0.3]}] [expr {[$box xMax] + [dbu 0.3]}]]
+      }
     }
   }
 }
-puts "clock: $moved tree cells moved off the M8 strap windows"
+
+proc move_off_windows {} {
+  set moved 0
+  foreach port {core_clk fabric_clk} {
+    foreach inst [tree_cells [[$::block findBTerm $port] getNet]] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        foreach strap $::m5_straps {
+          lassign $strap low high
+          if {[$pin xMax] <= $low || [$pin xMin] >= $high} continue
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + $high - [$pin xMin]}] $y
+          incr moved
+          break
+        }
+      }
+      set box [$inst getBBox]
+      foreach window $::windows {
+        lassign $window low high
+        if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+        set below [expr {$low - [$box dy]}]
+        set y [expr {[$box yMin] - $below < $high - [$box yMin] ? $below : $high}]
+        $inst setLocation [$box xMin] $y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "clock: $moved tree cells moved off the M8 strap windows"
+}
+move_off_windows
 
 # rib balance: the local trees differ in depth, so a rib whose sinks see the
 # clock early gets delay buffers at its input, up to the latest rib as built
@@ -242,6 +378,7 @@ proc sink_arrivals {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
     if {[passes_clock $inst]} {
       lappend arrivals {*}[sink_arrivals [output_net [sta::db_to_sta_inst $inst]]]
     } else {
@@ -274,6 +411,98 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {$delayed == 0} break
 }
+
+# Gate balance: a gated tree is as deep as its group is large, so the
+# registers behind a gate are balanced to the mean of the rib registers with
+# delay cells in front of the gate's clock pin. A gated tree that comes late
+# is reported and left, since delaying the ribs would cost insertion
+proc gate_sinks_mean {gate} {
+  set arrivals [sink_arrivals [[$gate findITerm GCLK] getNet]]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set gate_tolerance 15.0
+
+# The gates' trunk runs longer wires between its buffers than the clock
+# trunk does, and as routed it gave the gated registers 25 to 30 ps more than
+# the placement estimate, against the ribs (route-gates-c); the gated trees
+# are balanced that much early
+set gate_route_allowance 30.0
+set gate_delay_cell BUFx4f_ASAP7_75t_L
+
+# delay cells side by side were joined on M4 within their pins' windows, and
+# not on the trunk layers, so each further one stands 3 um west
+set gate_delay_step 3.0
+estimate_parasitics -placement
+set rib_arrivals {}
+foreach net_name $rib_nets {
+  lappend rib_arrivals {*}[sink_arrivals [$block findNet $net_name]]
+}
+set rib_mean [expr {[tcl::mathop::+ {*}$rib_arrivals] / [llength $rib_arrivals]}]
+set fabric_arrivals [sink_arrivals [output_net $fabric_root]]
+set fabric_mean [expr {[tcl::mathop::+ {*}$fabric_arrivals] / [llength $fabric_arrivals]}]
+puts [format "clock: rib register mean %.1f ps, fabric register mean %.1f ps" $rib_mean $fabric_mean]
+set gates {}
+set fabric_gates {}
+foreach iterm [concat $group_gate_clocks $fabric_gate_clocks] {
+  lappend gates [$iterm getInst]
+}
+foreach iterm $fabric_gate_clocks {
+  lappend fabric_gates [[$iterm getInst] getName]
+}
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set delayed 0
+  set late {}
+  foreach gate $gates {
+    set target [expr {[$gate getName] in $fabric_gates ? $fabric_mean : $rib_mean - $gate_route_allowance}]
+    set lag [expr {$target - [gate_sinks_mean $gate]}]
+    if {$lag < -$gate_tolerance} {
+      lappend late [format "%s %.1f" [$gate getName] $lag]
+    }
+    if {$lag <= $gate_tolerance} continue
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $gate_delay_cell -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
+      -location [list [expr {[um $x] - $gate_delay_step * ($round + 1)}] [um $y]] \
+      -buffer_name core_clock_gate_delay -net_name core_clock_gate_delay
+    incr delayed
+  }
+  puts "clock: gate balance round $round, $delayed gates delayed"
+  if {$delayed == 0} break
+}
+foreach gate $gates {
+  set target [expr {[$gate getName] in $fabric_gates ? $fabric_mean : $rib_mean}]
+  puts [format "clock: gate %s registers %.1f ps, target %.1f ps" [$gate getName] [gate_sinks_mean $gate] $target]
+}
+if {[llength $late]} {
+  puts "clock: gated trees later than their target: $late"
+}
+
+# The fabric tree is small and its gated copies come later than the rest of
+# it, so the fabric root's other loads take delay cells until they meet the
+# gated registers; the fabric port budgets count from the mean arrival
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set fabric_arrivals [sink_arrivals [output_net $fabric_root]]
+  set fabric_mean [expr {[tcl::mathop::+ {*}$fabric_arrivals] / [llength $fabric_arrivals]}]
+  set lag 0.0
+  foreach iterm $fabric_gate_clocks {
+    set lag [expr {max($lag, [gate_sinks_mean [$iterm getInst]] - $fabric_mean)}]
+  }
+  puts [format "clock: fabric round %d, ungated mean %.1f ps, gated %.1f ps later" $round $fabric_mean $lag]
+  if {$lag <= $gate_tolerance} break
+  set loads {}
+  foreach iterm [[output_net $fabric_root] getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+  lassign [[sta::sta_to_db_inst $fabric_root] getLocation] x y
+  insert_buffer -buffer_cell $gate_delay_cell -load_pins $loads -location [list [expr {[um $x] + 3.0 * ($round + 1)}] [um $y]] \
+    -buffer_name fabric_clock_delay -net_name fabric_clock_delay
+}
+
+# the gate and fabric delays leave the strap windows too
+move_off_windows
 
 # every net from a clock port through buffers is a clock net
 proc mark_clock_nets {net} {
