@@ -8,8 +8,9 @@ to C4 from a second review of the refined architecture, rows D1 to D8
 from the closure of the routed layout, rows X1 to X3 from the review of the
 plan of the four-lane derivative ``vsu_x4``, row X4 from its integration
 notes, rows Y1 to Y5 from the review of the placement rules of release
-1.2, and rows Z1 to Z5 from the review of the spare cells and the metal-only
-ECO path of release 1.3.
+1.2, rows Z1 to Z5 from the review of the spare cells and the metal-only
+ECO path of release 1.3, and rows G1 to G8 from the review of the clock gating
+of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +364,70 @@ ECO path of release 1.3.
      - SIGNOFF PASS of ``vsu_eco`` on the rehearsal (eco-rehearsal-b), the
        frozen check failing on a copy with one cell moved, equivalence
        refuted against the unpatched RTL
+   * - G1
+     - A gate enabled by the load alone drops resets and clears, such as the
+       completion counters' clear on reset or ERR_CLEAR while no completion
+       is taken.
+     - serious
+     - A gate's enable is the OR of load, clear and reset, and each group
+       keeps its load condition. No gated group of this release has a reset
+       or clear; the completion counters stay ungated.
+     - the assertion beside each gate, fired by all twelve bench runs, and
+       the core_reset, fabric_reset and errors runs (all pass on the RTL)
+   * - G2
+     - Equivalence proves each netlist against its own RTL, so an enable that
+       is wrong in the RTL passes.
+     - serious
+     - No enable moves a cycle earlier, and handshake loads take the
+       handshake directly. The new netlist is also proved against the RTL of
+       release 1.3.
+     - the assertions; fault narrow_gate (a narrowed window gate fails its
+       assertion at 48 ns); the proof against release 1.3 (run record Clock
+       gating of the register groups)
+   * - G3
+     - Gates as a level of the local tree, or dozens of them on a span net,
+       break insertion and the SRAM lead window.
+     - serious
+     - The gates take a trunk of their own from the net into the trunk's
+       centre, with a buffer a span and a buffer for each eight gates of a
+       rib; gated trees are balanced to the rib registers.
+     - clock report of the trial routes route-gates-a to d; open, since no
+       route has yet met the insertion limit
+   * - G4
+     - A gate's clock leads its registers, so enable paths lose time, and
+       spread groups need a gate per rib.
+     - serious
+     - Spread groups are cut by bit into parts with a gate each; late loads
+       gate on a superset from registers.
+     - placed and routed timing of the trial routes; open with G3
+   * - G5
+     - Gates inferred by synthesis can appear or move for a patched register.
+     - serious
+     - RTL gates only, with fixed instance paths; the synthesis script infers
+       none (117 gates in the netlist, all from the RTL).
+     - synthesis counts; the rehearsal ECO on the new base is open
+   * - G6
+     - Gated trees balanced against nothing break SRAM input hold and the
+       port window.
+     - serious
+     - Gate balance to the rib register mean; the own check sram-input-lead
+       judges each SRAM input pin against its launching registers. The port
+       window is judged by the sign-off command's clocks check.
+     - sram-input-lead (fails on route-gates-c at the write gather slots,
+       98 ps); the sign-off clocks check
+   * - G7
+     - A floor wider than the specification's list gates busy groups on the
+       tightest path of ``vsu_x4``.
+     - serious
+     - The floor is the specification's list; the FIFO entries are gated by
+       the rate rule; operands, pin beats and ``current`` stay ungated; the
+       lane gates of ``vsu_x4`` keep their inverter.
+     - group table of the specification's Clock gating section
+   * - G8
+     - Gates in the M8 strap windows of ``vsu`` leave the trunk rule no
+       track.
+     - serious
+     - Gates, the gates' trunk and all delay cells leave the strap windows and
+       the bottom rows, and tree cells leave the M5 straps, in both levels.
+     - rule report of the trial routes (21 pieces on two nets in
+       route-gates-c); open

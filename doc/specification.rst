@@ -420,11 +420,112 @@ registers.
 Clock gating
 ~~~~~~~~~~~~
 
-Wide register groups that load together are clocked through
-``vsu_clock_gate``, an ICG cell whose test enable is ``scan_en``: the lane
-stages, window registers, mask staging register, descriptor queue entries,
-write gather registers and the shadow copies. A lane stage is enabled by the
-valid bit of the group in it, so an idle unit holds its datapath clocks off.
+Register groups that load together are clocked through ``vsu_clock_gate``,
+an ICG cell whose test enable is ``scan_en``, so every gate is open in scan
+shift. The gates are instances of the RTL with fixed paths, and synthesis
+infers none. A group keeps its own load condition under the gated clock, so
+a gate removes only edges on which its group holds, and the function is that
+of the ungated registers. A gate's enable is the OR of every condition that
+changes its group. None of the gated groups has a reset or a clear, so the
+enable is the load itself, or a superset of it taken from registers where the
+load is late. An assertion beside each gate requires the enable to be high in
+every cycle in which the group's next value differs from its present one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Gate instances
+     - Registers
+     - Enable
+   * - ``g_lane[*].u_lane.u_clock_gate``
+     - 570 a lane
+     - the lane's input valid or any stage valid
+   * - ``u_stream_buf*.g_window[b].g_part[p].u_clock_gate``, 8 a buffer
+     - 64 or 65
+     - the window load of bank b (read valid of the pipeline, entry bit 0),
+       one gate for each quarter of the slot, beside its SRAM
+   * - ``u_mask_buf.g_window[b].u_clock_gate``, 2
+     - 33
+     - the window load of parity b
+   * - ``u_mask_buf.u_staged_gate``
+     - 257
+     - the fill handshake (valid and ready)
+   * - ``u_desc_queue.g_skid[p].u_clock_gate``, 4
+     - 64
+     - the descriptor port handshake (``desc_valid`` and ``desc_ready``)
+   * - ``u_desc_queue.g_entry[i].g_part[p].u_clock_gate``, 16
+     - 61 or 64
+     - skid valid, skid checked and the write pointer at entry i, a
+       superset of the push, which also needs room
+   * - ``u_wr_gather.g_slot[k].u_clock_gate``, 4
+     - 32
+     - gather valid and the slot's element enable
+   * - ``u_wr_gather.g_mask[h].u_clock_gate``, 2
+     - 64
+     - gather valid
+   * - ``u_cdc_shadow.u_hold_gate``
+     - 137
+     - the status sampling cycle of the core half
+   * - ``u_ahb_regs.u_shadow_gate`` (``fabric_clk``)
+     - 137
+     - ``update_valid``, the synchronized handshake that qualifies the
+       capture
+   * - ``u_rd_port*.u_skid.g_entry[i].g_part[p].u_clock_gate``, 16 a port
+     - 65
+     - the skid push and the write pointer at entry i
+   * - ``u_rd_port*.g_outstanding[*].u_outstanding.g_entry[i]...``, 8 a FIFO
+     - 50
+     - the read request handshake and the write pointer at entry i
+   * - ``u_rd_streamer*.u_queue.g_entry[i]...``, ``u_mask_streamer.u_queue...``,
+       4 a queue
+     - 72 or 74
+     - the command push and the write pointer at entry i
+
+That is 117 gates in ``vsu`` and 119 in ``vsu_x4`` (two more lanes). Groups
+that spread over the floor are cut into parts by bit, each with its own gate,
+so that a gate serves about one rib of the clock tree. The shadow copies keep
+the crossing scheme of release 1.3: the fabric copy is captured only behind
+``update_valid``, and its gate opens on that same signal.
+
+The other groups of 16 registers or more stay ungated. Their load rates in the
+workload are those of the netlist run of release 1.3 (run record Clock gating
+of the register groups).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Ungated group
+     - Load rate
+     - Reason
+   * - ``u_stream_buf*.operand``, ``u_mask_pipe.front``,
+       ``u_rd_port*.pin_beat``, ``u_wr_gather`` entry and enables
+     - 0.95 to 1.0
+     - loads nearly every cycle
+   * - ``u_sequencer.current``
+     - 0.39
+     - its load is the late issue decision, and its rate is near the bar
+   * - ``u_stream_buf*.entry_poison``, ``u_wr_buf.strobe``,
+       ``u_mask_buf.beat_poison``
+     - each flag alone
+     - every register loads under a condition of its own, so there is no
+       group under one condition
+   * - ``u_stream_buf*.held_data``
+     - 0.10
+     - the exact store is late (through the port's skid head), and the
+       nearest superset from registers (fill ready) loads about half the
+       cycles; left for a later release
+   * - ``u_wr_planner.w_data_q``, ``w_strobe_q``, ``block_address``,
+       ``b_fifo_address``, ``aw_address_q``
+     - 0.12 and below
+     - low rate, not gated in this release, since every gate added a branch
+       to the gates' trunk while the insertion delay was at its limit
+   * - ``u_sequencer.pending``, ``staged``, ``u_rd_port*.entry_address``,
+       ``u_cpl`` fields and counters
+     - 0.01 and below
+     - as above; the completion counters also clear on reset and ERR_CLEAR,
+       which their enable would have to include
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -836,7 +937,14 @@ need about 50 ps of hold at every corner, which the tree must respect at the
 SRAM pins or hold cells must cover. Targets at SS are 350 ps insertion and
 80 ps skew over the register clock pins, gated or not, and the SRAM clock lead
 given in SRAM clocks. The clock gates themselves hang higher in the tree on
-purpose and are not sinks. ``fabric_clk`` serves only the west end with a small
+purpose and are not sinks. In release 1.4 they take a trunk of their own,
+which leaves the clock trunk its load: a buffer from the net into the trunk's
+centre, a buffer for each span beside the span's driver (in ``vsu_x4`` the
+west one beside the repeater), and a buffer for each group of at most eight
+gates under one rib. Each gated tree is balanced to the mean of the rib
+registers by delay cells in front of its gate. The lane gates of ``vsu_x4``
+keep their own inverter from the trunk. This structure has not yet met the
+insertion limit as routed (run record Clock gating of the register groups). ``fabric_clk`` serves only the west end with a small
 tree of its own.
 
 The M6 and M7 width table allows 32 nm, or 160 nm and more. A 160 nm wire with

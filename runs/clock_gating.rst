@@ -1151,3 +1151,121 @@ toggle rate), the power at other corners and of other workloads, glitch
 power, the power of the hold multiplexers apart (unnamed logic, in the logic
 column of their unit), the groups and the units of ``vsu_x4``, and the slack
 around the lane gates.
+
+Release 1.4: the gates in the RTL
+---------------------------------
+
+The RTL of commit f6c994d adds 115 gates to the two of the lanes (117 in
+``vsu``, 119 in ``vsu_x4``), listed with their enables and the groups left
+ungated in the specification's Clock gating section. Synthesis keeps all of
+them and infers none (counts of the synthesized netlist: 16,450 flops,
+117 clock gates). The twelve bench runs pass on the RTL, and so do the unit
+benches, the pipe latency probe (12 runs, every write 10 cycles after its
+group), coverage and mutants (sign-off command, ``--only
+lock,design,bench,coverage,mutants``). The workload of the bench on the RTL
+now takes 11,121 cycles where release 1.3 took 11,149: the stimulus follows
+the simulator's process order, which the added processes changed, and the
+scoreboard checks every result.
+
+Each gate has an assertion that its enable is high whenever its group takes a
+new value. The fault ``narrow_gate`` of the sign-off configuration narrows
+the enable of the window gates of the stream buffers to entries whose bit 1
+is clear, and the pipe latency build of the bench (``make unit-pipe-latency
+PIPE_LATENCY_ONLY=test=offsets``) then stops at 48 ns::
+
+   %Error: vsu_stream_buf.sv:222: Assertion failed in vsu_tb.dut.u_stream_buf0.g_window[0]: 'assert' failed.
+   fail test=offsets: exit 1, writes timed not printed, Aborting...
+
+Clock tree trials on vsu
+------------------------
+
+Each trial ran the whole layout flow of ``vsu`` on the gated netlist. The
+clock report figures are at SS with the late derate; estimates at the clock
+tree stage are on placement parasitics, where release 1.3 read a register
+latency of 395.1 ps mean and 405.1 ps at most (410.9 ps with the SRAM clock
+pins), against 312.0 and 323.1 ps as routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Trial
+     - Gate structure
+     - Result
+   * - tree stage only
+     - one buffer for the gates of each half span on the span net
+     - ribs as in release 1.3, but branches of 35 to 44 gates gave 90 ps
+       slews and gated trees 40 to 85 ps late
+   * - tree stage only
+     - one buffer for the gates of each rib on the span net
+     - the span nets carried eight more loads and the ribs came 25 ps later
+   * - tree stage only
+     - inverters on the net above the spans, at the gates' centres
+     - every rib 80 to 100 ps later
+   * - tree stage only
+     - a gate driving up to 80 registers without a tree
+     - 160 ps edges and 80 ps of wire at the far registers
+   * - route-gates-a
+     - a small inverter from the net above each span, then buffers, with the
+       lane gates on the span nets
+     - short to VSS on a rib's tree net, 2 trunk nets below M6
+   * - route-gates-b
+     - the gates' own trunk from the net into the trunk's centre, lane gates
+       on it too, middle ribs on its first buffer
+     - the same short, trunk wiring 21 pieces
+   * - route-gates-c
+     - as b, with tree cells moved clear of the M5 straps and the bottom
+       rows
+     - no router marker; insertion 367.7 ps (limit 350), register mean
+       314.2 ps, skew 78.6 ps, SRAM lead -0.2 to 48.5 ps; trunk wiring 21
+       pieces on two nets; sram-input-lead fails at 98.3 ps (write gather)
+   * - route-gates-d
+     - as c, gated trees balanced 30 ps early to allow for the routed delay
+       of the gates' trunk
+     - no router marker; insertion 342.2 ps, register mean 310.6 ps, skew
+       53.1 ps, SRAM lead -3.8 to 42.7 ps (all three pass); trunk wiring 21
+       pieces on the same two nets; sram-input-lead fails, 516 of 5,173
+       pairs with the register up to 58.7 ps after the SRAM clock (write
+       gather into the first write buffer regfile, 480 of the 484 registers
+       gated); the router's own timing read -32.3 ps of setup TNS and 13.2 ps
+       of hold behind the scan inputs
+
+At the tree stage route-gates-c read 389.7 ps mean and 414.1 ps at most, so
+the estimate promised insertion within 3 ps of release 1.3. As routed, the
+gated trees came 25 to 50 ps later than that estimate against the ribs: the
+gates' trunk runs longer wires between its buffers than the clock trunk
+does, on the narrow trunk rule. The latest registers are the write gather
+slots and the descriptor queue entries. With the 30 ps allowance of
+route-gates-d the insertion delay is within its limit again (342.2 ps), and
+the latest register is a lane stage.
+
+The two trunk nets that stray below M6 in routes c and d are the fabric
+root's net, which now reaches the fabric gate of the status copies at
+(45.6, 23.0) um from the root at the west edge and was routed round the die's
+south-west corner on M4 and M5, and the net of the first branch buffer of
+the gates' trunk, whose read port FIFO gates sit in the south-west. Neither
+has been mended yet.
+
+Proof against the RTL of release 1.3
+------------------------------------
+
+The synthesized netlist of the gated RTL (f6c994d, 117 clock gates, before
+scan) was proved against the RTL of release 1.3 (2d2674d) with the
+equivalence target of the project, the old RTL given as ``RTL_FILES``:
+
+.. code-block:: text
+
+   make equivalence EQUIV_NETLIST=<gated netlist> RTL_FILES="<RTL files of 2d2674d>" \
+     RTL_INCLUDE=<rtl folder of 2d2674d> SYNTH_DIR=<synthesis folder of the gated RTL> \
+     EQUIV_DIR=build/vsu/eqcheck-vs-1.3 THREADS=4
+
+::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+   with registers free (not paired one to one), assuming the golden powers up in whatever
+   state serves; control_rule: off (glitches on clocks and resets are not looked for);
+   boxes, compared at their pins alone: 19
+
+The proof leaves the glitches of the gated clocks to the gate cells and to
+the timing checks, holds no input constant since the netlist has no scan
+yet, and takes the old design's registers as free at power-up.
