@@ -576,3 +576,47 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - not read
      - `DRC beyond the sample <drc_coverage.rst>`_
+   * - release-1.3-base-vsu
+     - 2d2674d
+     - ``vsu``: clean ``make signoff``, the baseline of release 1.4
+     - not read
+     - not read
+     - not read
+     - not read
+     - as signoff-i
+     - 12,210.2
+     - 80,878
+     - `Clock gating of the register groups <clock_gating.rst>`_
+   * - release-1.3-base-x4
+     - 2d2674d
+     - ``vsu_x4``: clean ``make signoff``, the baseline of release 1.4
+     - not read
+     - not read
+     - not read
+     - not read
+     - as signoff-x4-e
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
+   * - route-gates-a to c
+     - working trees after f6c994d
+     - ``vsu`` gated: final stage, clock structures of the gates tried in turn
+     - not read
+     - not read
+     - not read
+     - not read
+     - a, b: one short to VSS; c: 0
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
+   * - route-gates-d
+     - working tree after 934d031, clock scripts as in 8fc50bb
+     - ``vsu`` gated: final stage, insertion 342.2 ps, trunk wiring 21 pieces
+     - not read
+     - -32.3 (router's estimate)
+     - 13.2 (scan inputs)
+     - not read
+     - 0 router markers
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
