@@ -1257,14 +1257,14 @@ equivalence target of the project, the old RTL given as ``RTL_FILES``:
 
    make equivalence EQUIV_NETLIST=<gated netlist> RTL_FILES="<RTL files of 2d2674d>" \
      RTL_INCLUDE=<rtl folder of 2d2674d> SYNTH_DIR=<synthesis folder of the gated RTL> \
-     EQUIV_DIR=build/vsu/eqcheck-vs-1.3 THREADS=4
+     EQUIV_DIR=build/vsu/equivalence-vs-1.3 THREADS=4 \
+     -o <synthesis folder of the gated RTL>/inputs.md5 -o <gated netlist>
 
-::
+The two ``-o`` options keep make from synthesizing the old RTL in their place.
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-   with registers free (not paired one to one), assuming the golden powers up in whatever
-   state serves; control_rule: off (glitches on clocks and resets are not looked for);
-   boxes, compared at their pins alone: 19
+The verdict was equivalent (exit 0), with a checked certificate. The
+registers were free and not paired one to one, the old design's registers
+may start in any state, and the 19 macros were compared at their pins.
 
 The proof leaves the glitches of the gated clocks to the gate cells and to
 the timing checks, holds no input constant since the netlist has no scan
