@@ -1269,3 +1269,60 @@ may start in any state, and the 19 macros were compared at their pins.
 The proof leaves the glitches of the gated clocks to the gate cells and to
 the timing checks, holds no input constant since the netlist has no scan
 yet, and takes the old design's registers as free at power-up.
+
+Workload power of route-gates-d
+-------------------------------
+
+The sign-off command's power check alone (``--only power``) ran on the final
+netlist and parasitics of route-gates-d (run power-gates-d). The layout is
+not signed off, so the figure shows what the gates save and does not close
+the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (TT, functional mode)
+     - release-1.3-base-vsu
+     - power-gates-d
+     - Change
+   * - power (mW)
+     - 124.04
+     - 114.43
+     - -7.7%
+   * - clock (mW)
+     - 9.51
+     - 7.42
+     - -22%
+   * - sequential (mW)
+     - 20.64
+     - 12.90
+     - -37%
+   * - combinational (mW)
+     - 7.35
+     - 7.58
+     - +3%
+   * - macro (mW)
+     - 86.53
+     - 86.53
+     - 0
+   * - leakage (mW)
+     - 2.52
+     - 2.59
+     - +3%
+   * - workload energy (nJ)
+     - 1,860.2
+     - 1,716.1
+     - -7.7%
+   * - workload cycles, results
+     - 11,113, 19,847
+     - 11,113, 19,847
+     -
+   * - energy per result (pJ)
+     - 93.7
+     - 86.5
+     - -7.7%
+
+The flops' own power falls from 20.64 to 12.90 mW and the clock tree's from
+9.51 to 7.42 mW; the 117 gates take 0.07 mW. The 117.8 mW target of ``vsu``
+would be met by this layout, with 3.4 mW to spare.

@@ -620,3 +620,14 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - not read
      - `Clock gating of the register groups <clock_gating.rst>`_
+   * - power-gates-d
+     - working tree after 934d031, the layout of route-gates-d
+     - ``vsu`` gated: the sign-off command's power check alone, 114.43 mW
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
