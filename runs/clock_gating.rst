@@ -1270,6 +1270,22 @@ The proof leaves the glitches of the gated clocks to the gate cells and to
 the timing checks, holds no input constant since the netlist has no scan
 yet, and takes the old design's registers as free at power-up.
 
+Trial route of vsu_x4
+---------------------
+
+``vsu_x4`` was routed once with the clock scripts of 8fc50bb
+(route-gates-x4-a, working tree after 934d031). Its west gates hang on a span
+buffer beside the repeater, since behind the first buffer of the gates'
+trunk they came up to 65 ps late at the tree stage. As routed: no router
+marker, but insertion 396.1 ps at ``u_rd_port0.u_skid.entry[1]`` (limit
+350 ps), register mean 318.0 ps, skew 115.9 ps (limit 80 ps), SRAM lead 23.1
+to 45.0 ps (passes), 65 pieces of trunk wiring below M6 on 14 nets (mostly
+the short nets between delay cells in front of gates, and the fabric root's
+net again), and 35.8 ps of setup TNS in the router's estimate. The gate
+balance of ``vsu_x4`` stacked up to five delay cells in front of a gate, whose
+placement estimate then differed from the routed tree by up to 60 ps. The
+run stopped at the GDS step; its final DEF was judged.
+
 Workload power of route-gates-d
 -------------------------------
 

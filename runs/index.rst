@@ -631,3 +631,14 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - not read
      - `Clock gating of the register groups <clock_gating.rst>`_
+   * - route-gates-x4-a
+     - working tree after 934d031, clock scripts as in 8fc50bb
+     - ``vsu_x4`` gated: routed, insertion 396.1 ps, skew 115.9 ps, trunk wiring 65 pieces
+     - not read
+     - -35.8 (router's estimate)
+     - not read
+     - not read
+     - 0 router markers
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
