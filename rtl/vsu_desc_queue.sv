@@ -122,7 +122,9 @@ module vsu_desc_queue
   assign reject = check_reserved || check_op || (!check_count_zero && (check_src0 || (use_src1 && check_src1) || check_dst || (use_mask && check_mask)));
 
   // queue storage
-  desc_t            entry [DEPTH];
+  // entry parts are registers of their own, so that no part is taken for a
+  // memory with a write port for each clock gate
+  wire desc_t       entry [DEPTH];
   desc_t            decoded;
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
@@ -163,6 +165,7 @@ module vsu_desc_queue
       localparam int LOW = part * PART_W;
       localparam int HIGH = (part + 1) * PART_W < DESC_W ? (part + 1) * PART_W : DESC_W;
       logic entry_clk;
+      logic [HIGH-LOW-1:0] bits;
 
       vsu_clock_gate u_clock_gate (
         .clk(core_clk),
@@ -173,9 +176,11 @@ module vsu_desc_queue
 
       always_ff @(posedge entry_clk) begin
         if (push && write_pointer == 2'(i)) begin
-          entry[i][HIGH-1:LOW] <= decoded[HIGH-1:LOW];
+          bits <= decoded[HIGH-1:LOW];
         end
       end
+
+      assign entry[i][HIGH-1:LOW] = bits;
     end
 
     // the gates are open in every cycle in which the entry takes a new value

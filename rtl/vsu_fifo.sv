@@ -19,7 +19,9 @@ module vsu_fifo #(
 
   localparam int POINTER_W = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]     entry [DEPTH];
+  // storage parts are registers of their own, so that no part is taken for a
+  // memory with a write port for each clock gate
+  wire  [WIDTH-1:0]     entry [DEPTH];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
@@ -55,6 +57,7 @@ module vsu_fifo #(
       localparam int LOW = p * PART_W;
       localparam int HIGH = (p + 1) * PART_W < WIDTH ? (p + 1) * PART_W : WIDTH;
       logic part_clk;
+      logic [HIGH-LOW-1:0] bits;
 
       vsu_clock_gate u_clock_gate (
         .clk(core_clk),
@@ -65,9 +68,11 @@ module vsu_fifo #(
 
       always_ff @(posedge part_clk) begin
         if (push && write_pointer == POINTER_W'(i)) begin
-          entry[i][HIGH-1:LOW] <= push_data[HIGH-1:LOW];
+          bits <= push_data[HIGH-1:LOW];
         end
       end
+
+      assign entry[i][HIGH-1:LOW] = bits;
     end
 
     // the gate is open in every cycle in which the entry takes a new value
