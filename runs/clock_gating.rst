@@ -1342,3 +1342,18 @@ the target.
 The flops' own power falls from 20.64 to 12.90 mW and the clock tree's from
 9.51 to 7.42 mW; the 117 gates take 0.07 mW. The 117.8 mW target of ``vsu``
 would be met by this layout, with 3.4 mW to spare.
+
+Sign-off checks on route-gates-d
+--------------------------------
+
+The whole sign-off command ran on the layout of route-gates-d (run
+signoff-gates-d, RTL of f6c994d). Its crossings check passes (9 of 9), so the
+gated capture of the fabric's status copy is still recognised as a
+synchronized handshake, and the copy stays gated. Its rtl check could not
+run: reading the RTL of f6c994d, it collected each gated FIFO and descriptor
+entry array into a memory with one write clock for each gate, which it could
+not map into registers. Commit 662cb9a keeps each entry part as a register
+of its own behind a net array; the same reading of that RTL leaves no memory
+(9 before, 0 after), and synthesis gives the same 66,339 cells and 117 gates.
+The layout of route-gates-d still holds the netlist of f6c994d, so its rtl
+check waits for the next layout.
