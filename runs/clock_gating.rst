@@ -1347,7 +1347,20 @@ Sign-off checks on route-gates-d
 --------------------------------
 
 The whole sign-off command ran on the layout of route-gates-d (run
-signoff-gates-d, RTL of f6c994d). Its crossings check passes (9 of 9), so the
+signoff-gates-d, RTL of f6c994d). Passed: lock, placement, size, structure,
+grid, design, crossings, lvs, parasitics, corners, coverage, bench, power,
+macros, equiv, ir, routing and gatesim. Failed:
+
+- slack: setup at SS misses by 32.0 ps at one endpoint, ``fabric_rst_n`` into
+  ``u_fabric_reset_to_core.stage1``, the 1 ns budget that counts from the
+  fabric clock's arrival. The delay cells that bring the fabric tree to its
+  gated status copy put that arrival about 50 ps later (+8.1 ps in release
+  1.3).
+- electrical: 19 pins over the 0.32 ns slew limit at SS in both modes, worst
+  0.465 ns at ``rebuffer51/A``.
+- rtl: could not run (below).
+
+Its crossings check passes (9 of 9), so the
 gated capture of the fabric's status copy is still recognised as a
 synchronized handshake, and the copy stays gated. Its rtl check could not
 run: reading the RTL of f6c994d, it collected each gated FIFO and descriptor

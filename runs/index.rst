@@ -642,3 +642,14 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - not read
      - `Clock gating of the register groups <clock_gating.rst>`_
+   * - signoff-gates-d
+     - working tree after 934d031, the layout of route-gates-d
+     - ``vsu`` gated: whole sign-off command, SIGNOFF FAIL (slack, electrical, rtl)
+     - -32.0 (``fabric_rst_n``)
+     - -32.0
+     - not read
+     - not read
+     - 0 router markers
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
