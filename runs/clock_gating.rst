@@ -1346,6 +1346,12 @@ would be met by this layout, with 3.4 mW to spare.
 Sign-off checks on route-gates-d
 --------------------------------
 
+.. image:: pictures/vsu_gates_d.png
+   :alt: routed layout of route-gates-d, vsu with the clock gates, not signed off
+
+The picture is the routed layout of route-gates-d, reduced by
+``scripts/shrink_png.py``.
+
 The whole sign-off command ran on the layout of route-gates-d (run
 signoff-gates-d, RTL of f6c994d). Passed: lock, placement, size, structure,
 grid, design, crossings, lvs, parasitics, corners, coverage, bench, power,
