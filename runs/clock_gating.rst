@@ -1365,6 +1365,17 @@ macros, equiv, ir, routing and gatesim. Failed:
 - electrical: 19 pins over the 0.32 ns slew limit at SS in both modes, worst
   0.465 ns at ``rebuffer51/A``.
 - rtl: could not run (below).
+- faults: the planted fault ``pipe_stage`` no longer applied, since the
+  gather's instance gained its ``scan_en`` connection; the patch is mended,
+  and in a copy of the project it fails the pipe latency probe as before
+  ("has no write buffer write"). The new fault ``narrow_gate`` passed.
+- record: cell area (12,787 um2), excepted endpoints (1,156), power
+  (114.43 mW) and setup slack are outside 2% of the figures of release 1.3,
+  as a new release must be until it is recorded.
+
+Clocks (port windows, gated registers included), drc, mutants, exceptions,
+constrained, sdc and goals pass; the verdict was SIGNOFF FAIL with 25 checks
+passed.
 
 Its crossings check passes (9 of 9), so the
 gated capture of the fabric's status copy is still recognised as a

@@ -644,7 +644,7 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - `Clock gating of the register groups <clock_gating.rst>`_
    * - signoff-gates-d
      - working tree after 934d031, the layout of route-gates-d
-     - ``vsu`` gated: whole sign-off command, SIGNOFF FAIL (slack, electrical, rtl)
+     - ``vsu`` gated: whole sign-off command, SIGNOFF FAIL (slack, electrical, rtl, faults, record), 25 passed
      - -32.0 (``fabric_rst_n``)
      - -32.0
      - not read
