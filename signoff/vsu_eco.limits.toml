@@ -72,6 +72,14 @@ output_ns = [0.0, 1.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# fabric_rst_n is the AHB-Lite HRESETn, a synchronous input of fabric_clk
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # sustained throughput against the lane count
 [[goal]]
 figure = "lane_efficiency"
