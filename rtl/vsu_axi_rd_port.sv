@@ -52,6 +52,7 @@ module vsu_axi_rd_port
 );
 
   localparam int OUTSTANDING_W = ADDR_W + TAG_W;
+  localparam int POINTER_W = $clog2(READS_OUTSTANDING);
   localparam int SKID_DEPTH = 4;
   localparam int BEAT_W = 256 + 2 + 1 + 1;
 
@@ -60,6 +61,8 @@ module vsu_axi_rd_port
   logic [IDS-1:0]                    outstanding_pop;
   logic [IDS-1:0]                    outstanding_full;
   logic [IDS-1:0][OUTSTANDING_W-1:0] outstanding_head;
+  logic [IDS-1:0][POINTER_W-1:0]     pin_pointer;
+  logic [IDS-1:0][OUTSTANDING_W-1:0] pin_burst;
 
   // verilator lint_off PINCONNECTEMPTY
   for (genvar i = 0; i < IDS; i++) begin : g_outstanding
@@ -73,7 +76,9 @@ module vsu_axi_rd_port
       .valid(),
       .full(outstanding_full[i]),
       .level(),
-      .head(outstanding_head[i])
+      .head(outstanding_head[i]),
+      .peek_pointer(pin_pointer[i]),
+      .peek(pin_burst[i])
     );
   end
   // verilator lint_on PINCONNECTEMPTY
@@ -201,7 +206,9 @@ module vsu_axi_rd_port
     .valid(skid_valid),
     .full(),
     .level(skid_level),
-    .head(skid_head)
+    .head(skid_head),
+    .peek_pointer('0),
+    .peek()
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -224,12 +231,8 @@ module vsu_axi_rd_port
 
   if (IDS == 1) begin : g_single_beat
     assign head_select = 1'b1;
-    assign error_tag = outstanding_head[0][TAG_W-1:0];
-    assign error_address = outstanding_head[0][OUTSTANDING_W-1:TAG_W];
   end else begin : g_id_beat
     assign head_select = {head_id, !head_id};
-    assign error_tag = outstanding_head[head_id][TAG_W-1:0];
-    assign error_address = outstanding_head[head_id][OUTSTANDING_W-1:TAG_W];
   end
 
   assign beat_valid = head_select & {IDS{skid_valid}};
@@ -237,8 +240,31 @@ module vsu_axi_rd_port
   assign outstanding_pop = head_select & {IDS{taken && head_last}};
   assign beat_poison = head_resp != 2'b00;
 
+  // burst at the pin register, per ID
+  // A failing beat is reported from the pin register, one cycle after its
+  // handshake like a B response, because the skid can hold it for many
+  // cycles. The outstanding entry of its burst is found by a pointer of its
+  // own that the beat with RLAST advances there.
+  logic       pin_id;
+  logic       pin_last;
+  logic [1:0] pin_resp;
+  logic       pin_select;
+
+  assign {pin_id, pin_last, pin_resp} = pin_beat[BEAT_W-1:256];
+  assign pin_select = IDS == 1 ? 1'b0 : pin_id;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pin_pointer <= '0;
+    end else if (pin_valid && pin_last) begin
+      pin_pointer[pin_select] <= pin_pointer[pin_select] + 1'b1;
+    end
+  end
+
   // the response goes out as received; the completion unit ranks EXOKAY as SLVERR
-  assign error_valid = taken && beat_poison;
-  assign error_resp = head_resp;
+  assign error_valid = pin_valid && pin_resp != 2'b00;
+  assign error_resp = pin_resp;
+  assign error_tag = pin_burst[pin_select][TAG_W-1:0];
+  assign error_address = pin_burst[pin_select][OUTSTANDING_W-1:TAG_W];
 
 endmodule

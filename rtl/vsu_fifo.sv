@@ -14,7 +14,9 @@ module vsu_fifo #(
   output logic                     valid,
   output logic                     full,
   output logic [$clog2(DEPTH):0]   level,
-  output logic [WIDTH-1:0]         head
+  output logic [WIDTH-1:0]         head,
+  input  logic [$clog2(DEPTH)-1:0] peek_pointer,
+  output logic [WIDTH-1:0]         peek
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
@@ -84,5 +86,6 @@ module vsu_fifo #(
   assign valid = level != '0;
   assign full = level == (POINTER_W + 1)'(DEPTH);
   assign head = entry[read_pointer];
+  assign peek = entry[peek_pointer];
 
 endmodule

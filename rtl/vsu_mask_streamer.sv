@@ -46,7 +46,9 @@ module vsu_mask_streamer
     .valid(queue_valid),
     .full(queue_full),
     .level(),
-    .head({queue_base, queue_count, queue_tag})
+    .head({queue_base, queue_count, queue_tag}),
+    .peek_pointer('0),
+    .peek()
   );
   // verilator lint_on PINCONNECTEMPTY
 

@@ -48,7 +48,9 @@ module vsu_rd_streamer
     .valid(queue_valid),
     .full(queue_full),
     .level(),
-    .head({queue_base, queue_count, queue_tag})
+    .head({queue_base, queue_count, queue_tag}),
+    .peek_pointer('0),
+    .peek()
   );
   // verilator lint_on PINCONNECTEMPTY
 

@@ -210,6 +210,7 @@ module tb_rd_port;
     longint unsigned address;
     int              beats;
     int              id;
+    logic [1:0]      tag;
   } memory_burst_t;
 
   // one queue per stream: commands to send, bursts planned, bursts requested, beats expected, bursts in the memory
@@ -452,6 +453,14 @@ module tb_rd_port;
   int most_outstanding = 0;
   int credit_stalls [STREAMS] = '{0, 0, 0};
 
+  // burst of the beat on R, and the error event that its handshake makes due
+  logic [1:0][1:0]       beat_tag = '0;
+  longint unsigned       beat_burst [2] = '{0, 0};
+  logic [1:0]            error_due = '0;
+  logic [1:0][1:0]       due_resp = '0;
+  logic [1:0][1:0]       due_tag = '0;
+  longint unsigned       due_burst [2] = '{0, 0};
+
   // AR stability
   logic [1:0]             ar_stalled = '0;
   logic [1:0][ADDR_W-1:0] stalled_address;
@@ -469,15 +478,6 @@ module tb_rd_port;
     resp = memory_resp(e.address);
     check(data == memory_data(e.address), $sformatf("stream %0d: data of beat %h", s, e.address));
     check(poison == (resp != 2'b00), $sformatf("stream %0d: poison of beat %h", s, e.address));
-    if (resp != 2'b00) begin
-      check(error_valid[port] == 1'b1, $sformatf("stream %0d: no error event for beat %h", s, e.address));
-      check(error_resp[port] == resp, $sformatf("stream %0d: error resp", s));
-      check(error_tag[port] == e.tag, $sformatf("stream %0d: error tag", s));
-      check(error_address[port] == ADDR_W'(e.burst_address),
-            $sformatf("stream %0d: error address %h, expected %h", s, error_address[port], e.burst_address));
-    end else begin
-      check(error_valid[port] == 1'b0, $sformatf("stream %0d: error event for a good beat %h", s, e.address));
-    end
     delivered[s]++;
   endtask
 
@@ -523,6 +523,7 @@ module tb_rd_port;
     m.address = address;
     m.beats = int'(arlen[port]) + 1;
     m.id = int'(arid[port][0]);
+    m.tag = b.tag;
     memory_push(s, m);
     check(memory_size(s) <= READS_OUTSTANDING, $sformatf("port %0d: more than %0d bursts outstanding on ARID %0d",
                                                          port, READS_OUTSTANDING, m.id));
@@ -559,6 +560,8 @@ module tb_rd_port;
     rid[port] <= 4'(m.id);
     rdata[port] <= memory_data(address);
     rresp[port] <= memory_resp(address);
+    beat_tag[port] <= m.tag;
+    beat_burst[port] <= m.address;
     rlast[port] <= memory_done[s] + 1 == m.beats;
     memory_done[s]++;
     if (memory_done[s] == m.beats) begin
@@ -610,8 +613,6 @@ module tb_rd_port;
       if (port0_beat_valid && port0_beat_ready) begin
         check_beat(0, port0_beat_data, port0_beat_poison, 0);
         held[0]++;
-      end else begin
-        check(!error_valid[0], "port 0: error event without a beat");
       end
       if (port1_beat_valid[0] && port1_beat_ready[0]) begin
         check(!port1_beat_valid[1], "port 1: both IDs valid");
@@ -621,14 +622,27 @@ module tb_rd_port;
         check_beat(MASK, port1_beat_data, port1_beat_poison, 1);
         mask_staged <= 1'b1;
         mask_drained <= 0;
-      end else begin
-        check(!error_valid[1], "port 1: error event without a beat");
       end
       if (port1_beat_valid[1] && !port1_beat_ready[1] && (rvalid[1] || u_port1.skid_level > 1)) begin
         held_by_mask++;
       end
       if (!rready[0] || !rready[1]) begin
         rready_low++;
+      end
+
+      // read errors, one cycle after the R handshake, with the tag and address of the beat's burst
+      for (int p = 0; p < 2; p++) begin
+        check(error_valid[p] == error_due[p], $sformatf("port %0d: error event %0b, expected %0b", p, error_valid[p], error_due[p]));
+        if (error_valid[p] && error_due[p]) begin
+          check(error_resp[p] == due_resp[p], $sformatf("port %0d: error resp", p));
+          check(error_tag[p] == due_tag[p], $sformatf("port %0d: error tag", p));
+          check(error_address[p] == ADDR_W'(due_burst[p]),
+                $sformatf("port %0d: error address %h, expected %h", p, error_address[p], due_burst[p]));
+        end
+        error_due[p] <= rvalid[p] && rready[p] && rresp[p] != 2'b00;
+        due_resp[p] <= rresp[p];
+        due_tag[p] <= beat_tag[p];
+        due_burst[p] <= beat_burst[p];
       end
 
       // R channel
