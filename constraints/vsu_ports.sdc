@@ -37,13 +37,15 @@ for {set chain 0} {$chain < 15} {incr chain} {
   port_budget $core_arrival $core_scan [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 
-# fabric_clk interfaces
+# fabric_clk interfaces; fabric_rst_n is the slave's HRESETn
 set fabric_arrival [at_mean_arrival fabric_clk]
-port_budget $fabric_arrival 1250 {ahb_*}
+port_budget $fabric_arrival 1250 {ahb_* fabric_rst_n}
 
-# fabric_rst_n also forces ahb_hreadyout and ahb_hresp through one gate, so it arrives
-# earlier than the AHB-Lite signals to leave that path time inside the fabric period
-port_budget $fabric_arrival 800 fabric_rst_n
+# fabric_rst_n forces ahb_hreadyout to 1 and ahb_hresp to 0 through one gate, and that path has
+# no timed edge. Its rise changes neither output, because both response registers are 0 after
+# any fabric edge in reset (asserted in vsu_ahb_regs). The edge that ends a cycle in which it
+# falls is sampled in reset by every AHB-Lite master and the interconnect, which share HRESETn.
+set_false_path -from [get_ports fabric_rst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # fabric_clk scan chain 15
 set fabric_scan [expr {0.4 * $fabric_period}]

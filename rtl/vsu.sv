@@ -120,10 +120,19 @@ module vsu
 
   assign fabric_reset_n = fabric_rst_n | test_mode;
 
+  // The fabric reset crosses from a register of its own domain, not from the
+  // pin and its test gate, so that the crossing starts at a flop and the pin
+  // keeps the fabric period of the AHB-Lite inputs
+  logic fabric_reset_launch_n;
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_reset_launch_n <= fabric_reset_n;
+  end
+
   vsu_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_fabric_reset_to_core (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .d(fabric_reset_n),
+    .d(fabric_reset_launch_n),
     .q(fabric_reset_in_core_n)
   );
 

@@ -86,6 +86,10 @@ module vsu_ahb_regs
   assign ahb_hreadyout = !error_first || !fabric_port_enable;
   assign ahb_hresp = error_response && fabric_port_enable;
 
+  // the release of the fabric reset changes neither output, which the
+  // constraints rely on to leave the pin's path to them untimed
+  assert property (@(posedge fabric_clk) !fabric_rst_n |=> !error_first && !error_response);
+
   // data phase writes
   logic write_ctrl;
   logic write_clear;

@@ -1465,7 +1465,7 @@ module vsu_tb;
     $display("fabric_reset: an ERR_CLEAR written right after a release is carried by the refresh started at edge %0d",
              start);
     for (int edge_number = 2; edge_number <= start + 6; edge_number++) begin
-      bit applied = edge_number >= start + 2;
+      bit applied = edge_number >= start + 1;
       if (!captured_valid) begin
         submit(error_descriptor(edge_number % 2 == 0 ? MASK : SOURCE1, DECERR, 1, 120));
         wait_done();

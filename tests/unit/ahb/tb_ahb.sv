@@ -64,10 +64,16 @@ module tb_ahb;
 
   assign fabric_reset_n = fabric_rst_n | test_mode;
 
+  logic fabric_reset_launch_n;
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_reset_launch_n <= fabric_reset_n;
+  end
+
   vsu_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_fabric_reset_to_core (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .d(fabric_reset_n),
+    .d(fabric_reset_launch_n),
     .q(fabric_reset_in_core_n)
   );
 
