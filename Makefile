@@ -141,8 +141,10 @@ units: $(UNIT_TARGETS)
 model-selftest:
 	python3 model/vsu_model.py selftest
 
-# what CI runs on every landing, for each level
+# what CI runs on every landing, for each level; the unit benches run at the
+# default level, and the pipe latency probe, built from the whole design, at both
 test: model-selftest units
+	$(MAKE) LEVEL=vsu_x4 unit-pipe-latency
 	$(MAKE) LEVEL=vsu test-level
 	$(MAKE) LEVEL=vsu_x4 test-level
 

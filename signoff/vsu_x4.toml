@@ -98,9 +98,9 @@ reason = "the reset pin drops the handshake outputs at once, and through them re
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["fabric_rst_n"]
+from = ["fabric_reset_launch_n"]
 to = ["u_fabric_reset_to_core.stage1"]
-reason = "the fabric reset resets the core half of the shadow crossing through a synchronizer"
+reason = "the fabric reset, registered in its own domain, resets the core half of the shadow crossing through a synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -142,5 +142,5 @@ says = "has no write buffer write"
 [[fault]]
 name = "narrow_gate"
 patch = "tests/faults/narrow_gate.patch"
-command = "make unit-pipe-latency PIPE_LATENCY_ONLY=test=offsets"
+command = "make LEVEL=vsu_x4 unit-pipe-latency PIPE_LATENCY_ONLY=test=offsets"
 says = "Assertion failed"
