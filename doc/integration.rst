@@ -428,16 +428,11 @@ added on the other, and top-level timing with the models checks the result.
      - 400 ps
      - 0
      - 570 ps
-   * - AHB-Lite (``ahb_*``)
+   * - AHB-Lite (``ahb_*``, ``fabric_rst_n``)
      - ``fabric_clk``
      - 1,250 ps
      - 0
      - 1,175 ps
-   * - ``fabric_rst_n``
-     - ``fabric_clk``
-     - 800 ps
-     - 0
-     - see below
    * - ``scan_in``, ``scan_out`` (functional mode)
      - own chain's
      - 40% of the period
@@ -449,13 +444,15 @@ added on the other, and top-level timing with the models checks the result.
      -
      -
 
-``fabric_rst_n`` has a tighter input budget than the other AHB-Lite inputs
-because it forces ``ahb_hreadyout`` to 1 and ``ahb_hresp`` to 0 through one
-gate. That path goes from an input straight to an output, so it must fit
-2,500 - 75 - 800 - 1,250 = 375 ps inside the block. The SS model gives it
-about 115 ps into a 10 fF load, before the 5% derate. It also reaches the reset synchronizer that carries the fabric
-reset into the core domain, which the models show as checks against
-``core_clk`` and which the asynchronous clocks remove at the top.
+``fabric_rst_n`` is the slave's HRESETn and takes the budget of the other
+AHB-Lite inputs. It also forces ``ahb_hreadyout`` to 1 and ``ahb_hresp`` to 0
+through one gate, and that path from the pin to the two outputs is a false path
+in the constraints. Its rise changes neither output, because the slave's error
+response registers are 0 after any ``fabric_clk`` edge in reset. The edge that
+ends a cycle in which it falls finds every AHB-Lite master and the interconnect
+in reset, since they share HRESETn, so none of them uses the two outputs at
+that edge. The fabric reset reaches the core domain from a ``fabric_clk``
+register, through a two-flop synchronizer.
 
 ``core_rst_n`` is asserted asynchronously. It reaches the reset synchronizer
 and the gates that drop the handshake outputs at once, so it is bounded to one

@@ -260,8 +260,8 @@ Clocks, resets and test (west edge)
    * - ``fabric_rst_n``
      - in
      - 1
-     - fabric reset, an input of ``fabric_clk`` with 800 ps outside, so that
-       its path to ``ahb_hreadyout`` and ``ahb_hresp`` fits the period
+     - fabric reset, the HRESETn of the AHB-Lite slave, an input of
+       ``fabric_clk`` with 1,250 ps outside
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -280,6 +280,8 @@ at a ``core_clk`` edge. Every transferred descriptor is accepted, runs and gets
 one completion unless a core reset intervenes, and it receives the next
 acceptance number (0 for the first after a core reset). ``desc_ready`` is 0
 while CTRL.ENABLE is 0 or the skid register and queue are full.
+``desc_valid`` may fall and ``desc_data`` may change before the transfer, and
+the descriptor on ``desc_data`` at the transfer edge is taken.
 
 .. list-table::
    :header-rows: 1
@@ -457,10 +459,10 @@ only when its buffer space is reserved. R beats of one ID return in order, and
 the two IDs of read manager 1 may interleave beat by beat. Bytes of a beat that
 lie outside the stream are ignored.
 
-``rready`` is driven from a flop and can fall for a few cycles while the
-stream buffer's fill side is held by lane reads. On read manager 1 a control
-bit vector beat waits for the staging register, which drains one beat in about
-8 cycles, so a 4-beat burst can hold R of both IDs for about 32 cycles.
+``rready`` is driven from a flop. ``rready`` of read manager 0 stays 1 outside
+reset. On read manager 1 it can stay low while a control bit vector beat waits
+for the staging register, for at most 9 cycles in a row plus one cycle for each
+lane read of the control bit vector buffer in that time.
 
 A beat whose ``rresp`` is SLVERR, DECERR or EXOKAY does not stop the
 descriptor. The first element held in the failed beat, and every later element
@@ -480,10 +482,12 @@ failed read beat. A beat can carry all-zero strobes.
 
 A burst whose strobes are all zero is skipped, with no AW and no W. A burst's
 AW is issued only when all its beats are buffered. W bursts follow the order of
-AW, with at most one beat every second cycle. Whether the first W beat of a
-burst is presented before or after its AW handshake is free within AXI4 rules.
+AW. W carries on average at most one beat every second cycle, and two beats
+can leave in consecutive cycles after ``axi_wr_wready`` was low. Whether W
+beats of a burst are presented before or after its AW is free within AXI4
+rules.
 At most 8 write bursts are outstanding without their B. B returns in order, and
-``axi_wr_bready`` is driven from a flop.
+``axi_wr_bready`` is 1 from the first cycle after the internal release.
 
 AHB-Lite registers
 ------------------
@@ -494,7 +498,8 @@ The slave has zero wait states and 32-bit registers. Only word accesses
 ERROR response and has no effect. IDLE and BUSY transfers get OKAY. Writes to
 read-only registers are ignored with OKAY. Bits not listed read 0 and ignore
 writes. A write takes effect at the end of its data phase. The ID register
-holds ``0x5653_0000 + LANES``, shown for the built value of 4.
+holds ``0x5653_0000 + LANES`` (0x5653_0002 in ``vsu``, 0x5653_0004 in
+``vsu_x4``).
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +513,7 @@ holds ``0x5653_0000 + LANES``, shown for the built value of 4.
    * - 0x00
      - ID
      - RO
-     - 0x5653_0004
+     - 0x5653_0000 + LANES
      - [31:16] 0x5653, [7:0] LANES
    * - 0x04
      - CTRL
@@ -582,7 +587,8 @@ DESC_ERR.
    * - Field
      - Value
    * - VALID
-     - 1 while an error is captured
+     - 1 while an error is captured. ERR_CLEAR sets VALID to 0 and leaves the
+       other fields and ERR_ADDR as they were.
    * - MANAGER
      - 0 read manager 0, 1 read manager 1 (either ID), 2 write manager
    * - RESP
@@ -639,6 +645,11 @@ beat of a write burst in flight may or may not have landed.
      - unaffected, accesses served
      - unaffected
 
+CORE_RESET, SHADOW_VALID and the copies follow the core's synchronized reset,
+so they change only once ``core_clk`` has run two edges in reset. An ERR_CLEAR
+that the core has not applied when a core reset starts is applied just after
+the release, before any response of a descriptor accepted after it.
+
 The internal release comes at the second ``core_clk`` rising edge that samples
 ``core_rst_n`` high, and ``desc_ready`` rises at the third such edge (with
 ENABLE set). A descriptor presented in the first cycle after the internal
@@ -654,7 +665,7 @@ to 1, and leaves traffic in the core domain running. While ``fabric_rst_n`` is
 0, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and no access is taken. The
 slave serves an access whose address phase is in the first cycle after
 ``fabric_rst_n`` rises. Shadow copies read 0 with SHADOW_VALID 0 until the
-first refresh. A captured error and the counters live in the core domain and
+first refresh. CORE_RESET also reads 1 in the first cycle after a fabric reset. A captured error and the counters live in the core domain and
 survive a fabric reset, and no error clear is generated by it.
 
 An ERR_CLEAR write is carried to the core by the first refresh that starts at a
@@ -672,16 +683,10 @@ The outcome depends on the first ``fabric_clk`` edge that samples
    * - the start edge or an earlier one
      - dropped, because the refresh does not start and the slave's pending
        clear is reset
-   * - the edge after the start
-     - applied or dropped. The refresh request and the fabric reset reach the
-       core through separate two-flop synchronizers in the same core cycles,
-       and the clear is applied only when the request is seen at an earlier
-       ``core_clk`` edge than the reset. In a zero-delay simulation whose
-       ``fabric_rst_n`` falls before the next ``core_clk`` edge, both are seen
-       at the same edge and the clear is dropped.
    * - any later edge
-     - applied, because the core sees the request at least one core cycle
-       before the reset reaches it
+     - applied. The fabric reset reaches the core from a ``fabric_clk``
+       register sampled at that edge, so the core sees the request at least
+       two core cycles before the reset
 
 A dropped clear leaves the error captured. After a fabric reset, software reads
 ERR_INFO once SHADOW_VALID is 1 and writes ERR_CLEAR again if VALID is still 1.

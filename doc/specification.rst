@@ -191,9 +191,12 @@ eight words, and a burst reserves its beat slots at issue. Each beat waits in a
 256-bit staging register and drains as eight 32-bit writes, one per cycle when
 the lanes do not read the SRAM. A slot is released after its last word is read.
 
-While the staging register is full, a further mask beat holds R of read
-manager 1 for both IDs. A 4-beat mask burst holds it for about 32
-cycles. Source 1 needs half of that channel at peak and the mask one beat in 64
+While the staging register is full, a further mask beat waits at the head of
+read manager 1's R skid buffer, and RREADY falls for both IDs once the skid
+fills. The staging register takes the next beat in the cycle after it writes
+its eighth word, and each word waits one cycle for every lane read of the SRAM,
+so RREADY stays low for at most 9 cycles in a row plus the lane reads in that
+time. Source 1 needs half of that channel at peak and the mask one beat in 64
 cycles, so the stream buffer absorbs the hold-off. The staging register drains
 whether or not the lanes run, because its slots were reserved at issue, so the
 two IDs cannot deadlock.
@@ -251,8 +254,8 @@ entry) are cleared at allocation, so entries that no group writes keep strobe
 The write planner then issues its AW, or skips the burst when no enable bit in
 the block is set, and frees the block after its last W beat.
 
-The write buffer reads 128 bits per cycle, so W carries at most one beat every
-second cycle, which is 16 bytes per cycle and equals the peak of four lanes.
+The write buffer reads 128 bits per cycle, so W carries on average at most one
+beat every second cycle, which is 16 bytes per cycle and equals the peak of four lanes.
 With four lanes one block fills in 32 cycles and drains in 32 cycles, and four
 blocks cover one filling, one draining and two waiting for AW. With the two
 lanes built, W needs half that rate.
@@ -268,6 +271,13 @@ known before the element issues. Later bursts whose strobes are then all zero
 are skipped. The first failing response in time sets the descriptor's status,
 and ``vsu_cpl`` captures the first failing response after a core reset or an
 error clear.
+
+Every failing response reaches ``vsu_cpl`` one cycle after its handshake, from
+the R or B pin register, so ``vsu_cpl`` ranks responses in handshake order. A
+beat can wait in the R skid buffer behind earlier beats, so each read port
+finds the beat's burst by a pointer per ID into its outstanding FIFO, which the
+beat with RLAST advances at the pin register. The tag and burst address of that
+entry go with the error, and the poison flag stays with the beat.
 
 Completion
 ~~~~~~~~~~
@@ -1080,7 +1090,7 @@ of these points:
   read-ahead is bounded, so the staging register still drains.
 - B responses are matched to descriptors through an 8-entry FIFO of tags and
   burst addresses, which also gives the failing address to the error capture.
-- A W beat can reach the pins before its AW handshake, as AXI4 allows. The AW
-  of a burst is always presented first.
+- W beats of a burst can be presented and transferred before its AW is
+  presented, as AXI4 allows.
 - A descriptor leaves the in-flight count when its completion enters the
   two-entry completion output stage.
