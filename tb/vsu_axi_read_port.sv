@@ -109,10 +109,12 @@ module vsu_axi_read_port #(
 
       // next beat, choosing between the two IDs beat by beat
       if (!presenting && !random_percent(gap_percent)) begin
-        eligible0 = pending_id0.size() > 0 && int'(pending_id0[0].due) <= cycle;
-        eligible1 = pending_id1.size() > 0 && int'(pending_id1[0].due) <= cycle;
+        eligible0 = pending_id0.size() > 0 && int'(pending_id0[0].due) <= cycle &&
+                    !held(stream_of(0), longint'(pending_id0[0].address) + 32 * pending_id0[0].beat);
+        eligible1 = pending_id1.size() > 0 && int'(pending_id1[0].due) <= cycle &&
+                    !held(stream_of(1), longint'(pending_id1[0].address) + 32 * pending_id1[0].beat);
         if (eligible0 && eligible1)
-          presented_id = random_below(2);
+          presented_id = mask_beats_first ? 1 : random_below(2);
         else if (eligible0)
           presented_id = 0;
         else if (eligible1)

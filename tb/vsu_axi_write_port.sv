@@ -94,7 +94,8 @@ module vsu_axi_write_port (
         void'(responses.pop_front());
         presenting = 0;
       end
-      if (!presenting && responses.size() > 0 && int'(responses[0].due) <= cycle && !random_percent(gap_percent)) begin
+      if (!presenting && responses.size() > 0 && int'(responses[0].due) <= cycle && !random_percent(gap_percent) &&
+          !held(WRITE, longint'(responses[0].address))) begin
         presenting = 1;
         bresp <= responses[0].response;
       end

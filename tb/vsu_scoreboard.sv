@@ -123,6 +123,46 @@ package vsu_scoreboard;
     return 2'b00;
   endfunction
 
+  function automatic void clear_error_regions();
+    error_regions.delete();
+  endfunction
+
+  // one read beat or write response per stream, picked by its address, waits for its release cycle
+  longint held_address[4] = '{-1, -1, -1, -1};
+  int release_cycle[4];
+  bit held_waiting[4];
+  bit mask_beats_first = 0;
+
+  // handshake cycle of the latest failing response of each stream
+  int failure_cycle[4] = '{-1, -1, -1, -1};
+
+  function automatic void hold(input int target, input longint address);
+    held_address[target] = address;
+    release_cycle[target] = 32'h7FFF_FFFF;
+    held_waiting[target] = 0;
+  endfunction
+
+  function automatic void release_at(input int target, input int first_cycle);
+    release_cycle[target] = first_cycle;
+  endfunction
+
+  function automatic void clear_holds();
+    for (int target = 0; target < 4; target++) begin
+      held_address[target] = -1;
+      held_waiting[target] = 0;
+      failure_cycle[target] = -1;
+    end
+    mask_beats_first = 0;
+  endfunction
+
+  // asked by a port model only for the item that is next and due
+  function automatic bit held(input int target, input longint address);
+    if (address != held_address[target] || cycle >= release_cycle[target])
+      return 0;
+    held_waiting[target] = 1;
+    return 1;
+  endfunction
+
   // updates to queues and associative arrays held as elements of an unpacked array are lost in one
   // of the simulators, so each one sits in an object of its own
   class beat_store;
@@ -448,6 +488,7 @@ package vsu_scoreboard;
     checked_read_beats++;
     owner.beats_seen[stream]++;
     if (response != 2'b00) begin
+      failure_cycle[stream] = cycle;
       if (stream == MASK)
         first = word > owner.base[MASK] ? int'((word - owner.base[MASK]) * 8) : 0;
       else
@@ -549,6 +590,8 @@ package vsu_scoreboard;
     item = awaiting_response.pop_front();
     if (response != item.response)
       report($sformatf("internal: write response %0d, injected %0d", response, item.response));
+    if (response != 2'b00)
+      failure_cycle[WRITE] = cycle;
     if (item.owner == null)
       return;
     item.owner.responses_outstanding--;
@@ -609,6 +652,11 @@ package vsu_scoreboard;
 
   function automatic int outstanding();
     return in_order.size();
+  endfunction
+
+  function automatic int outstanding_bursts(input int stream);
+    burst_list issued = issued_reads[stream];
+    return issued.items.size();
   endfunction
 
   function automatic void check_quiet();

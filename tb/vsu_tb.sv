@@ -315,10 +315,12 @@ module vsu_tb;
       #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  localparam real FABRIC_PERIOD = 2.5;
+
   initial begin
     #0.7071;
     forever
-      #1.25 fabric_clk = ~fabric_clk;
+      #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
   end
 
   // cycle count advances between rising edges, so every sampler sees one value
@@ -326,9 +328,12 @@ module vsu_tb;
     cycle++;
 
   int fabric_cycle;
+  real fabric_edge_time;
 
-  always @(posedge fabric_clk)
+  always @(posedge fabric_clk) begin
     fabric_cycle++;
+    fabric_edge_time = $realtime;
+  end
 
   // descriptor port
   logic [255:0] descriptor_queue[$];
@@ -359,6 +364,7 @@ module vsu_tb;
 
   // completion port
   int last_completion_cycle;
+  int last_completion_status;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -367,6 +373,7 @@ module vsu_tb;
       if (cpl_valid && cpl_ready) begin
         completion(int'(cpl_status));
         last_completion_cycle = cycle;
+        last_completion_status = int'(cpl_status);
       end
       cpl_ready <= random_percent(completion_ready_percent);
     end
@@ -740,6 +747,14 @@ module vsu_tb;
       if (accepted_number != accepted_before + 1)
         report("descriptor presented at reset release was not accepted at the first ready cycle");
     end
+  endtask
+
+  // core reset between tests, numbering descriptors from 0 again
+  task automatic restart_core();
+    assert_core_reset(0.5);
+    repeat (11)
+      @(posedge core_clk);
+    release_core_reset(0);
   endtask
 
   task automatic start_resets();
@@ -1552,6 +1567,217 @@ module vsu_tb;
     check_counters();
   endtask
 
+  // directed error timing
+  task automatic core_step();
+    @(posedge core_clk);
+    #(core_period * 0.1);
+  endtask
+
+  // the first mismatch stops a Verilator run, and the error count fails a run in the four-state simulator
+  function automatic void expect_exact(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected) begin
+      error_count++;
+      $error("%s: %h, expected %h", what, seen, expected);
+    end
+  endfunction
+
+  task automatic release_together(input int first, input int second, input int mask_bursts = 0);
+    int waited = 0;
+    while (!held_waiting[first] || !held_waiting[second] || outstanding_bursts(MASK) < mask_bursts) begin
+      if (waited == 20000) begin
+        report($sformatf("test setup: the held responses of streams %0d and %0d do not wait together", first,
+                         second));
+        break;
+      end
+      core_step();
+      waited++;
+    end
+    release_at(first, cycle + 1);
+    release_at(second, cycle + 1);
+  endtask
+
+  task automatic wait_failure(input int stream, output int handshake);
+    for (int waited = 0; failure_cycle[stream] < 0 && waited < 20000; waited++)
+      core_step();
+    if (failure_cycle[stream] < 0)
+      report($sformatf("test setup: no failing response on stream %0d", stream));
+    handshake = failure_cycle[stream];
+  endtask
+
+  task automatic wait_acceptance(output int accept_cycle, output real accept_time);
+    int number = accepted_number;
+    while (accepted_number == number)
+      core_step();
+    accept_cycle = cycle;
+    accept_time = $realtime - core_period * 0.1;
+  endtask
+
+  // a failing read beat and a failing write response accepted at one edge
+  task automatic test_error_order();
+    logic [31:0] info;
+    set_bus(100, 0, 2, 2, 100);
+    descriptor_gap_percent = 0;
+
+    // the write of descriptor 0 against the first source 0 beat of descriptor 1
+    clear_holds();
+    clear_error_regions();
+    add_error_region(WRITE, 64'h2_0000, 64'h2_0020, SLVERR);
+    add_error_region(SOURCE0, 64'h3_0000, 64'h3_0020, DECERR);
+    hold(WRITE, 64'h2_0000);
+    hold(SOURCE0, 64'h3_0000);
+    submit(descriptor(OP_COPY, 64'h1_0000, 0, 64'h2_0000, 0, 8));
+    submit(descriptor(OP_SCALE, 64'h3_0000, 0, 64'h4_0000, 0, 64));
+    release_together(SOURCE0, WRITE);
+    wait_done();
+    if (failure_cycle[SOURCE0] != failure_cycle[WRITE])
+      report($sformatf("test setup: R failed at cycle %0d and B at cycle %0d", failure_cycle[SOURCE0],
+                       failure_cycle[WRITE]));
+    wait_shadow();
+    ahb_read(ERR_INFO, info);
+    expect_exact("ERR_INFO after a B of descriptor 0 and an R of descriptor 1 failing at one edge", info,
+                 32'h0001_0031);
+    check_capture();
+    error_clear();
+
+    // the first write burst of one descriptor against the first beat of its 11th source 0 burst
+    clear_holds();
+    clear_error_regions();
+    add_error_region(WRITE, 64'h5_0000, 64'h5_0020, SLVERR);
+    add_error_region(SOURCE0, 64'h3_1400, 64'h3_1420, SLVERR);
+    hold(WRITE, 64'h5_0000);
+    hold(SOURCE0, 64'h3_1400);
+    submit(descriptor(OP_SCALE, 64'h3_0000, 0, 64'h5_0000, 0, 2048, 0, 0, 32'h4000_0000));
+    release_together(SOURCE0, WRITE);
+    wait_done();
+    if (failure_cycle[SOURCE0] != failure_cycle[WRITE])
+      report($sformatf("test setup: R failed at cycle %0d and B at cycle %0d", failure_cycle[SOURCE0],
+                       failure_cycle[WRITE]));
+    expect_exact("completion status after its own R and B failing at one edge", last_completion_status, 1);
+    check_capture();
+    check_counters();
+    clear_holds();
+  endtask
+
+  // Manager 1 answers once both control bit vector bursts are outstanding, control bit vector beats first, so
+  // that its R waits for the staging register. Its failing beat is the sixth control bit vector beat, or the
+  // first source 1 beat, which follows all eight.
+  task automatic skid_case(input bit on_source1, input int distance);
+    longint mask = 64'h40_0000;
+    longint source1 = 64'h20_0000;
+    int stream = on_source1 ? SOURCE1 : MASK;
+    longint failing = on_source1 ? source1 : mask + 32 * 5;
+    int number = accepted_number;
+    string name = $sformatf("%s failing %0d cycles before source 0", on_source1 ? "source 1" : "control bit vector",
+                            distance);
+    int handshake;
+    logic [31:0] info;
+    clear_holds();
+    clear_error_regions();
+    add_error_region(stream, failing, failing + 32, SLVERR);
+    add_error_region(SOURCE0, 64'h10_0060, 64'h10_0080, DECERR);
+    hold(MASK, mask);
+    if (on_source1)
+      hold(SOURCE1, source1);
+    hold(SOURCE0, 64'h10_0060);
+    mask_beats_first = 1;
+    submit(descriptor(on_source1 ? OP_ADD : OP_SCALE, 64'h10_0000, on_source1 ? source1 : 0, 64'h30_0000, mask, 2048,
+                      1, 0, 32'h3F80_0000));
+    release_together(MASK, stream, 2);
+    wait_failure(stream, handshake);
+    release_at(SOURCE0, handshake + distance - 1);
+    wait_done();
+    if (failure_cycle[SOURCE0] != handshake + distance)
+      report($sformatf("test setup: %s, but source 0 failed %0d cycles after read manager 1", name,
+                       failure_cycle[SOURCE0] - handshake));
+    expect_exact($sformatf("completion status, %s", name), last_completion_status, 1);
+    wait_shadow();
+    ahb_read(ERR_INFO, info);
+    expect_exact($sformatf("ERR_INFO, %s", name), info, {16'(number), 16'h0025});
+    check_capture();
+    error_clear();
+  endtask
+
+  task automatic start_skid_clear(output int accept_cycle, output real accept_time);
+    longint mask = 64'h40_0000;
+    clear_holds();
+    clear_error_regions();
+    add_error_region(MASK, mask + 32 * 5, mask + 32 * 6, SLVERR);
+    hold(MASK, mask);
+    mask_beats_first = 1;
+    submit(descriptor(OP_SCALE, 64'h10_0000, 0, 64'h30_0000, mask, 2048, 1, 0, 32'h3F80_0000));
+    wait_acceptance(accept_cycle, accept_time);
+  endtask
+
+  // The control bit vector is released 100 cycles after acceptance, when the unit waits for it with source 0
+  // buffered, so that a release some cycles later leaves the rest of the run unchanged. A first run gives the
+  // cycles from that release to the failing handshake at edge k. The second picks its release so that a fabric
+  // edge ends the data phase of the ERR_CLEAR in the cycle before edge k + 6.
+  task automatic skid_clear_case();
+    int accept_cycle;
+    real accept_time;
+    int handshake;
+    int delay;
+    int offset;
+    real edge_time;
+    real data_end;
+    logic [31:0] info;
+
+    start_skid_clear(accept_cycle, accept_time);
+    release_at(MASK, accept_cycle + 100);
+    wait_failure(MASK, handshake);
+    delay = handshake - accept_cycle - 100;
+    wait_done();
+    expect_exact("completion status, control bit vector failing alone", last_completion_status, 1);
+    check_capture();
+    error_clear();
+
+    start_skid_clear(accept_cycle, accept_time);
+    for (offset = 0; offset < 10; offset++) begin
+      edge_time = accept_time + (100 + offset + delay) * core_period;
+      data_end = fabric_edge_time;
+      while (data_end <= edge_time + 5 * core_period)
+        data_end += FABRIC_PERIOD;
+      if (data_end < edge_time + 6 * core_period)
+        break;
+    end
+    if (offset == 10)
+      report("test setup: no release puts a fabric edge in the cycle before edge k + 6");
+    release_at(MASK, accept_cycle + 100 + offset);
+    wait_failure(MASK, handshake);
+    if (handshake != accept_cycle + 100 + offset + delay)
+      report($sformatf("test setup: the failing control bit vector beat was accepted at cycle %0d, expected %0d",
+                       handshake, accept_cycle + 100 + offset + delay));
+    while ($realtime < data_end - 2 * FABRIC_PERIOD)
+      fabric_step();
+    if ($realtime - 0.1 > data_end - 2 * FABRIC_PERIOD + 0.01)
+      report("test setup: the ERR_CLEAR address phase starts after its planned fabric edge");
+    ahb_add(1, ERR_CLEAR, 32'd1);
+    ahb_drive_address(ahb_requests[0]);
+    ahb_execute(1);
+    clear_capture();
+    $display("%0t error_skid: control bit vector failed at cycle %0d, the ERR_CLEAR data phase ended at %0.3f ns",
+             $realtime, handshake, data_end);
+    wait_done();
+    wait_shadow();
+    ahb_read(ERR_INFO, info);
+    expect_exact($sformatf("ERR_INFO.VALID (ERR_INFO %h) after an ERR_CLEAR ending 5 to 6 cycles after the error",
+                           info), 32'(info[0]), 32'd0);
+    check_capture();
+    clear_holds();
+  endtask
+
+  task automatic test_error_skid();
+    set_bus(100, 0, 2, 2, 100);
+    descriptor_gap_percent = 0;
+    for (int b = 0; b < 256; b++)
+      write_byte(64'h40_0000 + b, 8'hFF);
+    for (int on_source1 = 0; on_source1 < 2; on_source1++)
+      for (int distance = 2; distance <= 14; distance++)
+        skid_case(on_source1, distance);
+    skid_clear_case();
+    check_counters();
+  endtask
+
   initial begin
     string test;
     int seed;
@@ -1566,7 +1792,13 @@ module vsu_tb;
     case (test)
       "random": test_random(seed, $test$plusargs("errors"));
       "offsets": test_offsets();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        restart_core();
+        test_error_order();
+        error_clear();
+        test_error_skid();
+      end
       "rejects": test_rejects();
       "ahb": test_ahb();
       "enable": test_enable();
