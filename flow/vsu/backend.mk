@@ -31,7 +31,7 @@ $(VSU_LAYOUT)/5_route.def: flow/vsu/route.tcl flow/vsu/trunks.tcl flow/vsu_x4/tr
 	test -s $@
 
 # repair rounds on the extracted routes
-$(VSU_LAYOUT)/6_eco.def: flow/vsu/eco.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
+$(VSU_LAYOUT)/6_eco.def: flow/vsu/eco.tcl flow/vsu/sram_clock_lead.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/6_eco.log
 	test -s $@

@@ -97,6 +97,30 @@ foreach iterm [concat $gate_clocks $fabric_gate_clocks] {
   }
 }
 
+# A group's registers can spread over 60 um, and a gate left at one end of
+# them gave its tree up to 25 ps more than its neighbours and set the SRAM
+# input lead (route-err-c), so each group gate moves to the centre of its
+# registers before the trees are built
+foreach iterm [concat $gate_clocks $fabric_gate_clocks] {
+  set gate [$iterm getInst]
+  if {[string match g_lane* [$gate getName]]} continue
+  set x 0
+  set y 0
+  set count 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr count
+  }
+  if {$count} {
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+}
+pad_listed_masters
+detailed_placement
+
 # core_clk trunk along the centre line: a balanced binary split of the sinks
 # by x, so that every rib sees the same buffers and wire lengths from the root.
 # Each level stands four rows above the one before: the trunk spacing rule
@@ -272,6 +296,22 @@ foreach net_name [dict keys $upper_spans] {
   }
 }
 
+# The lane gates drive the deepest gated trees, over 560 registers each, and
+# behind a branch buffer their registers came 30 ps after the ribs and set
+# the insertion delay (route-err-d); they take the net above their branch
+foreach iterm $group_gate_clocks {
+  if {![string match g_lane* [[$iterm getInst] getName]]} continue
+  set branch_net [$iterm getNet]
+  set branch [[$branch_net getFirstOutput] getInst]
+  $iterm disconnect
+  $iterm connect [[$branch findITerm A] getNet]
+  set loads [lmap load [$branch_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $loads] == 0} {
+    odb::dbInst_destroy $branch
+    odb::dbNet_destroy $branch_net
+  }
+}
+
 foreach iterm $fabric_gate_clocks {
   $iterm connect [output_net $fabric_root]
 }
@@ -422,11 +462,14 @@ proc gate_sinks_mean {gate} {
 }
 set gate_tolerance 15.0
 
-# The gates' trunk runs longer wires between its buffers than the clock
-# trunk does, and as routed it gave the gated registers 25 to 30 ps more than
-# the placement estimate, against the ribs (route-gates-c); the gated trees
-# are balanced that much early
-set gate_route_allowance 30.0
+# As routed, each delay cell in front of a gate gave its registers about
+# 12 ps more than the placement estimate, against the ribs, and a gate without
+# one about 4 ps more (route of vsu_x4, trial route-err-a). The balance counts
+# that much for each delay cell already in place, and a small allowance
+# besides; a flat 30 ps had left gates with eight delays 100 ps late
+set gate_route_allowance 5.0
+set gate_delay_excess 12.0
+set gate_delays [dict create]
 set gate_delay_cell BUFx4f_ASAP7_75t_L
 
 # delay cells side by side were joined on M4 within their pins' windows, and
@@ -455,7 +498,8 @@ for {set round 0} {$round < 12} {incr round} {
   set late {}
   foreach gate $gates {
     set target [expr {[$gate getName] in $fabric_gates ? $fabric_mean : $rib_mean - $gate_route_allowance}]
-    set lag [expr {$target - [gate_sinks_mean $gate]}]
+    set delays [expr {[dict exists $gate_delays [$gate getName]] ? [dict get $gate_delays [$gate getName]] : 0}]
+    set lag [expr {$target - [gate_sinks_mean $gate] - $gate_delay_excess * $delays}]
     if {$lag < -$gate_tolerance} {
       lappend late [format "%s %.1f" [$gate getName] $lag]
     }
@@ -464,6 +508,7 @@ for {set round 0} {$round < 12} {incr round} {
     insert_buffer -buffer_cell $gate_delay_cell -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
       -location [list [expr {[um $x] - $gate_delay_step * ($round + 1)}] [um $y]] \
       -buffer_name core_clock_gate_delay -net_name core_clock_gate_delay
+    dict incr gate_delays [$gate getName]
     incr delayed
   }
   puts "clock: gate balance round $round, $delayed gates delayed"
@@ -551,5 +596,50 @@ estimate_parasitics -placement
 report_clock_latency -clock core_clk -scenes slow
 report_clock_skew -clock core_clk -scenes slow
 report_scenes
+# A tree cell with a pin under an M5 strap of the grid gets its via stack to
+# M6 shorted to the strap, and legalizing can put one back there after
+# move_off_windows. Such cells move to the nearest free sites clear of the
+# straps, with placement blockages over the straps and every other cell held
+proc clear_straps {} {
+  set under {}
+  foreach port {core_clk fabric_clk} {
+    foreach inst [tree_cells [[$::block findBTerm $port] getNet]] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        foreach strap $::m5_straps {
+          lassign $strap low high
+          if {[$pin xMax] > $low && [$pin xMin] < $high} {
+            dict set under [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  puts "clock: [dict size $under] tree cells with a pin under an M5 strap"
+  if {[dict size $under] == 0} return
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $under [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  set core [$::block getCoreArea]
+  set blockages {}
+  foreach strap $::m5_straps {
+    lassign $strap low high
+    lappend blockages [odb::dbBlockage_create $::block $low [$core yMin] $high [$core yMax]]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+clear_straps
+check_placement
+
 report_design_area
 write_stage 4_cts

@@ -20,41 +20,8 @@ proc extract_routes {name} {
 extract_routes 6_eco_in
 report_scenes
 
-# SRAM clock buffers that lead the register mean by more than 40 ps at SS take
-# the RVT flavour of their cell, which keeps footprint and wires. The rib
-# balance steps in whole delay cells, so a late set of ribs can carry the
-# earliest SRAM out of its lead window (15 +/- 35 ps).
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-set register_clocks {}
-set sram_clocks {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend sram_clocks $pin
-  } else {
-    lappend register_clocks $pin
-  }
-}
-set register_mean [mean_arrival $register_clocks]
-set slowed 0
-foreach pin $sram_clocks {
-  set lead [expr {$register_mean - [get_property $pin arrival_max_rise]}]
-  if {$lead <= 40.0} continue
-  set buffer [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  set inst [$buffer getInst]
-  set master [[$inst getMaster] getName]
-  set slower [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
-  if {$slower eq $master} continue
-  puts [format "eco: SRAM clock %s leads by %.1f ps, %s becomes %s" [get_full_name $pin] $lead [$inst getName] $slower]
-  replace_cell [$inst getName] $slower
-  incr slowed
-}
-puts "eco: $slowed SRAM clock buffers slowed"
+source $::env(FLOW_DIR)/vsu/sram_clock_lead.tcl
+set sram_resized [slow_early_srams]
 
 # pins and places of every net, to find the nets that a round touches; a
 # change of threshold voltage keeps the footprint and the wires
@@ -188,7 +155,8 @@ proc eco_round {round} {
 }
 
 for {set round 1} {$round <= 2} {incr round} {
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [llength [thin_scan_inputs]] == 0 \
+  if {!($round == 1 && $sram_resized) && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [llength [thin_scan_inputs]] == 0 \
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 \
     && [llength [far_clock_nets]] == 0} break
   eco_round $round
 }

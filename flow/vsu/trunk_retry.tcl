@@ -34,7 +34,7 @@ proc stray_trunks {stem} {
 proc reroute_trunks {nets reach stem} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set core [$block getCoreArea]
+  set die [$block getDieArea]
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -47,7 +47,7 @@ proc reroute_trunks {nets reach stem} {
       odb::dbWire_destroy $wire
     }
     hold_nets [lmap other $held {expr {$other eq $net ? [continue] : $other}}]
-    set rects [cover_except [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] [pin_windows $net $reach]]
+    set rects [cover_except [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] [pin_windows $net $reach]]
     set obstructions {}
     foreach layer_name {M2 M3 M4 M5} {
       foreach rect $rects {

@@ -141,8 +141,9 @@ proc window_groups {nets reach} {
 }
 
 # the trunks route first, a group at a time, with M2 to M5 blocked over the
-# core except within reach of the group's pins, so that they keep to M6 and
-# M7 apart from pin access; every other net is held meanwhile, and the
+# die except within reach of the group's pins, so that they keep to M6 and
+# M7 apart from pin access (blocked over the core alone, two trunks ran round
+# the core's edge on M4); every other net is held meanwhile, and the
 # trunks routed before stay as they are. A group's router report lists the pin
 # wiring of earlier groups under its blockages too, which goes with them
 proc route_trunks {reach report_stem} {
@@ -159,14 +160,14 @@ proc route_trunks {reach report_stem} {
   set groups [window_groups $trunks $reach]
   puts "trunks: [llength $trunks] nets in [llength $groups] groups of [lmap group $groups {llength $group}] nets"
 
-  set core [$block getCoreArea]
+  set die [$block getDieArea]
   set index 0
   foreach group $groups {
     set holes {}
     foreach net $group {
       lappend holes {*}[pin_windows $net $reach]
     }
-    set rects [cover_except [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $holes]
+    set rects [cover_except [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $holes]
     set obstructions {}
     foreach layer_name {M2 M3 M4 M5} {
       foreach rect $rects {

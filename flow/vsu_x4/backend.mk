@@ -27,13 +27,13 @@ $(VSU_LAYOUT)/4_cts.def: flow/vsu_x4/clock.tcl $(BACKEND_SCRIPTS) $(KIT_DIR)/clo
 	test -s $@
 
 # global route, repair, detailed route
-$(VSU_LAYOUT)/5_route.def: flow/vsu_x4/route.tcl flow/vsu_x4/trunks.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
+$(VSU_LAYOUT)/5_route.def: flow/vsu_x4/route.tcl flow/vsu_x4/trunks.tcl flow/vsu/trunks.tcl flow/vsu/trunk_retry.tcl scripts/rule_report.py $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/4_cts.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/5_route.log
 	test -s $@
 
 # repair rounds on the extracted routes
-$(VSU_LAYOUT)/6_eco.def: flow/vsu_x4/eco.tcl flow/vsu_x4/trunks.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
+$(VSU_LAYOUT)/6_eco.def: flow/vsu_x4/eco.tcl flow/vsu/sram_clock_lead.tcl flow/vsu_x4/trunks.tcl flow/vsu/trunks.tcl $(BACKEND_SCRIPTS) $(VSU_LAYOUT)/5_route.def
 	rm -f $@
 	$(BACKEND_ENV) $(LAYOUT) -exit $< 2>&1 | tee $(VSU_LAYOUT)/6_eco.log
 	test -s $@

@@ -17,6 +17,8 @@ proc extract_routes {name} {
 }
 extract_routes 6_eco_in
 report_scenes
+source $::env(FLOW_DIR)/vsu/sram_clock_lead.tcl
+slow_early_srams
 
 # pins and places of every net, to find the nets that a round touches; a
 # change of threshold voltage keeps the footprint and the wires

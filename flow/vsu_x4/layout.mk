@@ -8,7 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_DIR ?= build/kit
 NETLIST ?= $(or $(SYNTH_NETLIST),build/vsu/synth/vsu.v)
 FUNC_SDC ?= $(or $(SDC_FUNC),constraints/vsu_func.sdc)
-THREADS ?= 8
+THREADS ?= 6
 BUILD ?= build
 
 VSU_LAYOUT = $(BUILD)/vsu_x4

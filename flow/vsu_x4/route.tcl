@@ -33,6 +33,14 @@ write_stage 5_1_grt
 # beside pins where the trunk rule's spacing found no M6 or M7 track
 source $::env(FLOW_DIR)/vsu_x4/trunks.tcl
 set trunks [route_trunks [dbu 0.35] $::env(BUILD_DIR)/5_2_trunks]
+source $::env(FLOW_DIR)/vsu/trunk_retry.tcl
+set strays [stray_trunks $::env(BUILD_DIR)/5_2_strays]
+puts "trunks: [llength $strays] nets wired below M6 beyond pin access"
+if {[llength $strays]} {
+  reroute_trunks $strays [dbu 0.2] $::env(BUILD_DIR)/5_2_strays
+  set strays [stray_trunks $::env(BUILD_DIR)/5_2_strays]
+  puts "trunks: [llength $strays] nets wired below M6 beyond pin access after routing alone"
+}
 write_stage 5_2_trunks
 
 # the other nets route around the held trunks; a further call goes on from
