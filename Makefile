@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 TOP := vsu
 BUILD := build
-THREADS := 8
+THREADS := 6
 
 # the level: vsu, release 1.0 with two lanes, or its four-lane derivative
 # vsu_x4; both build the top module vsu from the same sources, each in a
@@ -84,9 +84,6 @@ all: synth
 include tools/tools.mk
 include flow/$(LEVEL)/layout.mk
 -include flow/$(LEVEL)/backend.mk
-ifeq ($(LEVEL),vsu)
-include $(sort $(wildcard flow/vsu_eco/*.mk))
-endif
 include model/model.mk
 include signoff/checks.mk
 include $(wildcard tests/unit/*/*.mk)

@@ -9,8 +9,9 @@ from the closure of the routed layout, rows X1 to X3 from the review of the
 plan of the four-lane derivative ``vsu_x4``, row X4 from its integration
 notes, rows Y1 to Y5 from the review of the placement rules of release
 1.2, rows Z1 to Z5 from the review of the spare cells and the metal-only
-ECO path of release 1.3, and rows G1 to G8 from the review of the clock gating
-of release 1.4.
+ECO path of release 1.3, rows G1 to G8 from the review of the clock gating
+of release 1.4, and rows E1 to E3 from cases worked against the RTL and the
+constraints of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +432,39 @@ of release 1.4.
        the bottom rows, and tree cells leave the M5 straps, in both levels.
      - rule report of the trial routes (21 pieces on two nets in
        route-gates-c); open
+   * - E1
+     - A failing R beat and a failing B accepted at one edge, or a failing
+       control bit vector beat held in the R skid of read manager 1 ahead of
+       a failing source 0 beat. The read error was reported when the beat
+       left the skid, at least two cycles after its handshake, so the status,
+       the capture and the order against an ERR_CLEAR followed arrival, not
+       the handshake.
+     - serious
+     - Every failing response reaches ``vsu_cpl`` one cycle after its
+       handshake, from the R or B pin register; each read port finds the
+       beat's burst by a pointer per ID into its outstanding FIFO, advanced
+       by RLAST at the pin register.
+     - the errors run (fails on the RTL before the fix at both levels); the
+       read port unit bench
+   * - E2
+     - ``fabric_rst_n`` is HRESETn, held to the AHB-Lite budget of 1.25 ns.
+       Its gate to ``ahb_hreadyout`` and ``ahb_hresp`` then leaves -75 ps in
+       the block, and its path into the core's reset synchronizer starts
+       250 ps over the 1 ns bound.
+     - serious
+     - The fabric reset crosses from a fabric register. The pin's path to
+       the two outputs is a false path: its rise changes neither output
+       (assertion in ``vsu_ahb_regs``), and at the edge that ends the cycle
+       in which it falls every AHB-Lite master and the interconnect are in
+       reset.
+     - the sign-off port limit of ``fabric_rst_n``; the assertion, seen to
+       fail on a slave whose error registers are not reset; the bench's
+       fabric_reset run
+   * - E3
+     - A latency error at four lanes only passes CI, since the pipe latency
+       probe ran at the default level only, and the fault ``narrow_gate`` of
+       ``vsu_x4`` probed the two-lane design.
+     - moderate
+     - ``make test`` runs the probe at ``LEVEL=vsu_x4`` too, and the fault
+       carries ``LEVEL=vsu_x4``.
+     - ``make -n test``; the faults check of ``vsu_x4``
