@@ -1387,3 +1387,74 @@ of its own behind a net array; the same reading of that RTL leaves no memory
 (9 before, 0 after), and synthesis gives the same 66,339 cells and 117 gates.
 The layout of route-gates-d still holds the netlist of f6c994d, so its rtl
 check waits for the next layout.
+
+Trial routes with the RTL of the read error mend
+------------------------------------------------
+
+Both levels were laid out again with the RTL of commits ea4701d and 161c0ab
+(failing R beats reported from the pin register, the fabric reset crossing
+from a register) and the clock scripts of 8fc50bb, then with the changes of
+734636c one or two at a time, in a working copy at 6 threads. The figures are
+the project's own checks on the routed DEF at SS (5_route), or on the ECO
+stage's DEF where named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Run
+     - Change
+     - Result
+   * - route-err-a
+     - scripts of 8fc50bb
+     - ``vsu``: one router marker (a leaf buffer's via stack shorted to an
+       M5 strap), 13 pieces of trunk wiring on two nets (the fabric root
+       and a gate branch, routed round the core's edge on M4).
+       ``vsu_x4``: insertion 393.9 ps, skew 112.6 ps, SRAM input lead
+       107.8 ps, trunk wiring 92 pieces
+   * - route-err-b
+     - gate balance counts 12 ps per delay cell already placed
+     - ``vsu``: the same marker and trunk nets. ``vsu_x4``: insertion
+       361.3 ps, skew 80.5 ps, SRAM input lead 78.8 ps, trunk wiring 71
+   * - route-err-c
+     - trunks blocked over the die; tree cells moved clear of the M5 straps
+       after the last legalization; ``vsu_x4`` counts 18 ps per delay
+     - ``vsu``: no marker, rule report 0, 0, 0, insertion 352.8 ps (a lane),
+       skew 55.5 ps, SRAM input lead 77.3 ps (read port 0 skid into stream
+       buffer 0). ``vsu_x4``: insertion 352.5 ps, skew 67.3 ps, SRAM input
+       lead 69.8 ps, trunk wiring 31
+   * - route-err-d
+     - group gates at the centre of their registers; ``vsu_x4`` takes the
+       stray trunk retry of ``vsu``
+     - ``vsu``: no marker, 0, 0, 0, insertion 353.6 ps (lane 0), skew
+       55.7 ps, SRAM input lead 66.1 ps, and 52.2 ps after the ECO stage's
+       SRAM clock slowing (write gather into the first write buffer
+       regfile's write clock, whose buffer that version missed).
+       ``vsu_x4``: no marker, 0, 0, 0, insertion 348.1 ps, skew 64.9 ps,
+       SRAM input lead 66.6 ps; after the ECO stage (20 SRAM clock buffer
+       changes) insertion 348.2 ps, skew 64.9 ps, SRAM lead -3.3 to
+       29.7 ps and SRAM input lead 44.5 ps worst, all passing
+   * - route-err-e
+     - ``vsu`` lane gates on the net above their branch; the ECO stage reads
+       every macro clock pin
+     - stopped in detailed routing when the session's time ran out; at the
+       tree stage lane 0 came 15.9 ps after its target, against 26.3 ps in
+       route-err-d
+
+The delay cells' excess was read from the gates' routed means against the
+rib register mean, by the number of delay cells in front of each gate: on
+route-err-a 4 ps with none, 27 ps with one, 42 ps with three and 102 ps with
+eight; on route-err-b, with 12 ps counted per cell, still 107 ps with six
+against the 72 ps counted. The gates that set the SRAM input lead were the
+four parts of read port 0's skid entries, whose 64 registers spread over 65
+um with the gate at one end (part 3: registers from x 116 to 181 um, gate at
+124 um).
+
+The final stage of ``vsu_x4`` on route-err-d ran to GDS, and the project's
+checks on its final DEF read insertion 348.2 ps, register mean 312.3 ps, skew
+64.9 ps, SRAM lead -3.3 to 29.7 ps, SRAM input lead 44.5 ps worst over 4,432
+pairs and the rule report 0, 0, 0, all passing. The whole sign-off command
+has not run on either level's new layout.
+
+.. image:: pictures/vsu_x4_err_d.png
+   :alt: routed layout of vsu_x4 on route-err-d

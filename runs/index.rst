@@ -653,3 +653,36 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - not read
      - `Clock gating of the register groups <clock_gating.rst>`_
+   * - route-err-a
+     - working tree after 9026154 with the RTL of ea4701d and 161c0ab
+     - both levels routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - vsu 1 router marker
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
+   * - route-err-d
+     - working tree of 734636c (vsu_x4 to GDS)
+     - vsu_x4: final; vsu: ECO stage
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
+   * - route-err-e
+     - working tree of 734636c
+     - vsu: stopped in detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
