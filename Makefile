@@ -150,15 +150,15 @@ test-level: $(LANES_PACKAGE)
 	$(MAKE) kit synth place check-layout early placement-check-placed
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 
-# Each level stays as released: the rebuilt final DEF and netlist of vsu carry
-# the sums of release 1.3, the first base with spare cells, and those of vsu_x4
-# the sums of release 1.1 (route-x4-h, run signoff-x4-b); any difference fails.
-# A sums file is written once, from its release's layout. The sums of release
-# 1.0 (route-lanes2-e, run signoff-e) stay as a record.
+# Each level stays as released: the rebuilt final DEF and netlist of each
+# level carry the sums of its release 1.4 layout (vsu_x4: route-err-d); any
+# difference fails. A sums file is written once, from its release's layout.
+# The sums of the earlier releases (vsu 1.0 and 1.3, vsu_x4 1.1) stay as a
+# record.
 RELEASE_SUMS_vsu := runs/vsu_release_1.3.sha256
-RELEASE_SUMS_vsu_x4 := runs/vsu_x4_release_1.1.sha256
+RELEASE_SUMS_vsu_x4 := runs/vsu_x4_release_1.4.sha256
 RELEASE_NAME_vsu := release 1.3
-RELEASE_NAME_vsu_x4 := release 1.1
+RELEASE_NAME_vsu_x4 := release 1.4
 RELEASE_SUMS ?= $(RELEASE_SUMS_$(LEVEL))
 
 .PHONY: release-sums
