@@ -151,7 +151,7 @@ test-level: $(LANES_PACKAGE)
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # Each level stays as released: the rebuilt final DEF and netlist of each
-# level carry the sums of its release 1.4 layout (vsu: route-err-f, vsu_x4:
+# level carry the sums of its release 1.4 layout (vsu: route-err-g, vsu_x4:
 # route-err-d); any
 # difference fails. A sums file is written once, from its release's layout.
 # The sums of the earlier releases (vsu 1.0 and 1.3, vsu_x4 1.1) stay as a

@@ -21,7 +21,7 @@ extract_routes 6_eco_in
 report_scenes
 
 source $::env(FLOW_DIR)/vsu/sram_clock_lead.tcl
-set sram_resized [slow_early_srams]
+slow_early_srams
 
 # pins and places of every net, to find the nets that a round touches; a
 # change of threshold voltage keeps the footprint and the wires
@@ -105,7 +105,14 @@ proc eco_round {round} {
   set before [net_shapes]
   global_route -start_incremental
   set far_nets [far_clock_nets]
-  repair_design
+  # scan_en and test_mode are constants in both modes' constraints, so no
+  # repair sees the slews of their trees, which sign-off still holds to the
+  # limit (323 ps on a scan enable pin of route-err-f); they are released for
+  # this repair, and slews and capacitances keep 10% inside their limits
+  # because the sign-off extraction reads slews a few percent higher
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 5
   }
@@ -154,8 +161,10 @@ proc eco_round {round} {
   return $touched
 }
 
+# the first round always runs, for the scan trees' slews that no check here
+# sees
 for {set round 1} {$round <= 2} {incr round} {
-  if {!($round == 1 && $sram_resized) && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [llength [thin_scan_inputs]] == 0 \
+  if {$round > 1 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [llength [thin_scan_inputs]] == 0 \
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 \
     && [llength [far_clock_nets]] == 0} break
   eco_round $round
