@@ -152,10 +152,9 @@ test-level: $(LANES_PACKAGE)
 
 # Each level stays as released: the rebuilt final DEF and netlist of each
 # level carry the sums of its release 1.4 layout (vsu: route-err-g, vsu_x4:
-# route-err-d); any
-# difference fails. A sums file is written once, from its release's layout.
-# The sums of the earlier releases (vsu 1.0 and 1.3, vsu_x4 1.1) stay as a
-# record.
+# route-err-d), and any difference fails. A sums file is written once, from
+# its release's layout. The sums of the earlier releases (vsu 1.0 and 1.3,
+# vsu_x4 1.1) stay as a record.
 RELEASE_SUMS_vsu := runs/vsu_release_1.4.sha256
 RELEASE_SUMS_vsu_x4 := runs/vsu_x4_release_1.4.sha256
 RELEASE_NAME_vsu := release 1.4

@@ -20,7 +20,12 @@ Release 1.3 put spare cells into the layout of ``vsu`` and kept its outline,
 pins, floorplan, power grid and reserved tracks, so the LEF's pins and the
 placement rules below are those of release 1.2, while the timing models, the
 netlist and the clock arrivals are new. The figures of ``vsu_x4`` are those of
-release 1.1, whose layout release 1.3 keeps.
+release 1.1, whose layout release 1.3 keeps. Release 1.4 lays out both levels
+again (clock gates, the read error mend and the fabric reset crossing) with
+the same outline, pins, grid and reserved tracks, and its views have not been
+read into this document: the view figures below are those of the releases
+named, while the budgets, rules and boundary conditions hold for release 1.4.
+Its sign-off figures are in the run record Sign-off.
 
 Outline and placement
 ---------------------

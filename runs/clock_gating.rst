@@ -1437,9 +1437,27 @@ stage's DEF where named.
    * - route-err-e
      - ``vsu`` lane gates on the net above their branch; the ECO stage reads
        every macro clock pin
-     - stopped in detailed routing when the session's time ran out; at the
+     - stopped in detailed routing, for lack of time; at the
        tree stage lane 0 came 15.9 ps after its target, against 26.3 ps in
        route-err-d
+   * - route-err-f
+     - the scripts of route-err-e (commit 734636c), routed from its tree
+       stage to the end
+     - ``vsu``: no marker, 0, 0, 0, insertion 344.9 ps, skew 48.3 ps, SRAM
+       lead 7.2 to 48.3 ps, SRAM input lead 72.1 ps on the routed DEF (read
+       port 0 skid into stream buffer 0's fourth part of bank 1); after the
+       ECO stage (6 SRAM clock buffer changes) insertion 345.0 ps, skew
+       48.4 ps, SRAM lead 7.2 to 35.4 ps, SRAM input lead 44.4 ps, all
+       passing. The sign-off command then failed its electrical check: 323.1
+       ps of slew at the scan enable pin of a stream buffer 0 operand
+       register, limit 320 ps, in both modes
+   * - route-err-g
+     - the ECO stage of ``vsu`` releases ``scan_en`` and ``test_mode`` from
+       their constants for its repair, with 10% slew and capacitance margin,
+       and its first round always runs, as on ``vsu_x4`` (commit 559cc46)
+     - ``vsu``: the route of route-err-f; the electrical and slack checks of
+       the sign-off command pass (setup +22.4 ps, hold +8.1 ps), and the
+       clock figures and rule report equal those of route-err-f's ECO stage
 
 The delay cells' excess was read from the gates' routed means against the
 rib register mean, by the number of delay cells in front of each gate: on
@@ -1453,8 +1471,12 @@ um with the gate at one end (part 3: registers from x 116 to 181 um, gate at
 The final stage of ``vsu_x4`` on route-err-d ran to GDS, and the project's
 checks on its final DEF read insertion 348.2 ps, register mean 312.3 ps, skew
 64.9 ps, SRAM lead -3.3 to 29.7 ps, SRAM input lead 44.5 ps worst over 4,432
-pairs and the rule report 0, 0, 0, all passing. The whole sign-off command
-has not run on either level's new layout.
+pairs and the rule report 0, 0, 0, all passing. Release 1.4 is route-err-g
+for ``vsu`` and route-err-d for ``vsu_x4``; their sign-off runs are recorded
+in ``runs/signoff.rst``.
 
 .. image:: pictures/vsu_x4_err_d.png
    :alt: routed layout of vsu_x4 on route-err-d
+
+.. image:: pictures/vsu_err_g.png
+   :alt: routed layout of vsu on route-err-g

@@ -686,3 +686,80 @@ of the project's own checks was seen to fail on a bad input, as recorded in
      - not read
      - not read
      - `Clock gating of the register groups <clock_gating.rst>`_
+   * - route-err-f
+     - 875ddfd (the scripts of route-err-e)
+     - vsu: final
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router markers
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_ (insertion 345.0 ps, SRAM input lead 44.4 ps)
+   * - signoff-j
+     - 875ddfd, working checkout, the layout of route-err-f
+     - ``vsu``: whole sign-off with ``--record``, stopped after the electrical check failed (323.1 ps of slew at a scan enable pin, limit 320 ps)
+     - +22.4 sign-off
+     - 0 sign-off
+     - +8.1 at FF, sign-off
+     - not read
+     - not reached
+     - not read
+     - not read
+     - `Sign-off <signoff.rst>`_
+   * - signoff-x4-f
+     - 84938ba, working checkout, the layout of route-err-d
+     - ``vsu_x4``: views, whole sign-off with ``--record``, own checks
+     - +18.5 sign-off
+     - 0 sign-off
+     - +8.6 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 14,439 (sign-off, standard cells)
+     - 98,926
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 29; the project's equivalence step failed on a missing synthesis file and passed when run again)
+   * - route-err-g
+     - 559cc46 (ECO stage of ``vsu`` with the scan trees' slew repair)
+     - vsu: final
+     - +22.4 sign-off
+     - 0 sign-off
+     - +8.1 at FF, sign-off
+     - not read
+     - 0 router markers
+     - not read
+     - not read
+     - `Clock gating of the register groups <clock_gating.rst>`_
+   * - signoff-k
+     - 559cc46, working checkout, the layout of route-err-g
+     - ``vsu``: views, whole sign-off with ``--record``, own checks
+     - +22.4 sign-off
+     - 0 sign-off
+     - +8.1 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 12,973 (sign-off, standard cells)
+     - 87,902
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 29, every own check passes)
+   * - signoff-l
+     - 559cc46, clean clone, empty build folder
+     - ``vsu``: synthesis to GDS, views, whole sign-off with ``--record``, own checks
+     - +22.4 sign-off
+     - 0 sign-off
+     - +8.1 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 12,973 (sign-off, standard cells)
+     - 87,902
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 29, DEF and netlist equal to release 1.4, every own check passes)
+   * - signoff-x4-g
+     - 559cc46, clean clone, empty build folder (layout built at 875ddfd)
+     - ``vsu_x4``: synthesis to GDS, views, whole sign-off with ``--record``, own checks
+     - +18.5 sign-off
+     - 0 sign-off
+     - +8.6 at FF, sign-off
+     - not read
+     - 0, and the sign-off DRC passes
+     - 14,439 (sign-off, standard cells)
+     - 98,926
+     - `Sign-off <signoff.rst>`_ (SIGNOFF PASS 29, DEF and netlist equal to release 1.4, every own check passes)

@@ -84,6 +84,33 @@ The run went from 6.19 to 5.74 us of simulated time in the four-state
 simulator. Neither the Python reference model nor the Murphi models cover the
 AHB-Lite slave, the refresh or the fabric reset, so they needed no change.
 
+Fabric reset into the shadow's core half, release 1.4
+------------------------------------------------------
+
+The sign-off runs of release 1.4 (signoff-x4-f and the runs after it in the
+run record Sign-off) draw the same mutant again, ``u_fabric_reset_to_core``
+stage 1 held at 1, and it survives. Release 1.4 launches the fabric reset
+into the core from a ``fabric_clk`` register (the crossing of
+``fabric_reset_launch_n``), so the core half of the shadow crossing is reset
+one fabric cycle later than before. A fabric reset first sampled one edge
+after the start of the refresh that carries an ERR_CLEAR now always finds the
+clear applied (interface specification, Fabric reset), on the design and on
+the mutant alike, and the case that caught the mutant in release 1.2 no longer
+tells them apart.
+
+What follows is reasoning over the RTL, not a proof or a run. With the core
+half not reset, the bench's fabric resets (four or five ``fabric_clk``
+cycles) hold the refresh request low for longer than the core's request
+synchronizer and acknowledge take, so the core half ends its handshake on its
+own and the next refresh after the release runs as on the design. The
+differences left are the time from the release to the first valid refresh,
+which the mutant shortens by a few core cycles and which the documents do not
+bound, and a fabric reset of one or two ``fabric_clk`` cycles while the core
+half holds its acknowledge, where the design's own outcome depends on the
+phase of the two clocks. No test of specified behaviour that sees the mutant
+was found in this release, and no test was added; the survivor is listed as
+open in the README.
+
 Held rotation of source 1
 -------------------------
 
